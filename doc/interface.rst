@@ -434,9 +434,9 @@ Requests that meet
    * - ``sfd_sync`` when the stop rule or the end of the drain falls on the same edge
      - Restart.
    * - A result read in flight when a start is accepted
-     - It completes with its fixed latency. A read sampled while ``res_done`` is still 1 (at the start edge E
-       or at E + 1) returns the old results with ``res_valid`` high, because symbol 0 of the new frame never
-       reads port A. A read sampled at E + 2 or later returns zeros with ``res_valid`` low.
+     - It completes with its fixed latency. A read sampled at the start edge E, where ``res_done`` is still 1,
+       returns the old results with ``res_valid`` high, because symbol 0 of the new frame never reads port A.
+       A read sampled at E + 1 or later returns zeros with ``res_valid`` low.
    * - A result read during the sweep, when the correlator owns port A
      - Zeros with ``res_valid`` low, at the fixed latency.
    * - Reads on consecutive cycles
