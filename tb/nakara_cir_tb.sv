@@ -758,6 +758,7 @@ module nakara_cir_tb;
     end
   end
 
+  // Ring resets are never asserted on a ring_clk edge, so this check cannot race the reset.
   always @(negedge ring_clk) begin
     if (ring_checking && ring_out !== shadow[0]) begin
       fail($sformatf("ring_out %b, expected %b", ring_out, shadow[0]));
@@ -1243,7 +1244,7 @@ module nakara_cir_tb;
   task automatic run_ring();
     int outcome;
     int previous;
-    int delays [12] = '{500, 4000, 8000, 12000, 16000, 20000, 25000, 30000, 50000, 90000, 130000, 170000};
+    int delays [12] = '{500, 4000, 8000, 12000, 16000, 19000, 25000, 30000, 50000, 90000, 130000, 170000};
 
     pattern = PATTERN_SEVEN;
     reader = READ_RANDOM;

@@ -44,4 +44,6 @@ vvp -n "$out/reset_xcheck.vvp" > "$out/simulate.log" 2>&1
 status=$?
 grep "^reset_xcheck:" "$out/simulate.log"
 [ $status -eq 0 ] || fail "vvp exited with $status, see $out/simulate.log"
-tail -n 5 "$out/simulate.log" | grep -q "^reset_xcheck: 1 passed, 0 failed$" || exit 1
+grep -q "^reset_xcheck: 1 passed, 0 failed$" "$out/simulate.log" && exit 0
+grep -q "^reset_xcheck: 0 passed, 1 failed$" "$out/simulate.log" || fail "no verdict in $out/simulate.log"
+exit 1

@@ -70,6 +70,7 @@ module reset_xcheck_tb;
     end
   end
 
+  // Count bit by bit, because Icarus 13 reports some concatenations wider than 64 bits as unknown.
   function automatic int unknown_bits(logic [255:0] word);
     int count;
 
