@@ -20,6 +20,7 @@ module cir_config
 
   logic request_sync;
   logic copy;
+  logic copy_late;
   logic active_clk;
 
   // synchronize the request
@@ -38,7 +39,9 @@ module cir_config
       acknowledge <= 1'b0;
       need <= 1'b1;
       config_valid <= 1'b0;
+      copy_late <= 1'b0;
     end else begin
+      copy_late <= copy;
       if (copy) begin
         acknowledge <= 1'b1;
         need <= 1'b0;
@@ -49,10 +52,13 @@ module cir_config
     end
   end
 
-  // copy the hold register
+  // Copy the hold register one cycle after the handshake, because the frame
+  // copy is taken one edge after the start. A start accepted at the edge that
+  // raises acknowledge then still takes the old configuration. The hold
+  // register does not change before the ring side has seen acknowledge.
   cir_clock_gate u_active_gate (
     .clk         (clk),
-    .enable      (copy),
+    .enable      (copy_late),
     .test_enable (test_enable),
     .gated_clk   (active_clk)
   );

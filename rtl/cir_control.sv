@@ -44,48 +44,55 @@ module cir_control
   } state_t;
 
   state_t state;
+  state_t state_run;
   state_t state_next;
   logic in_frame;
   logic copy_clk;
-  logic [LENGTH_BITS-1:0] frame_length;
+  logic [9:0] length_clamped;
 
   // Decide on the strobe pins directly, so that a strobe meets the state from
   // before its own sampling edge, which is the state seen at the ports.
   assign frame_load = sfd_sync && config_valid && (state != STATE_SWEEP);
   assign in_frame = (state == STATE_ACCUMULATE) || (state == STATE_DRAIN) || (state == STATE_WAIT);
 
-  // next state
+  // next state without a start
   always_comb begin
-    state_next = state;
+    state_run = state;
     case (state)
       STATE_ACCUMULATE: begin
         if (accum_end) begin
-          state_next = STATE_DRAIN;
+          state_run = STATE_DRAIN;
         end
       end
       STATE_DRAIN: begin
         if (drain_done && found_recorded) begin
-          state_next = STATE_SWEEP;
+          state_run = STATE_SWEEP;
         end else if (drain_done) begin
-          state_next = STATE_WAIT;
+          state_run = STATE_WAIT;
         end
       end
       STATE_WAIT: begin
         if (found_recorded) begin
-          state_next = STATE_SWEEP;
+          state_run = STATE_SWEEP;
         end
       end
       STATE_SWEEP: begin
         if (sweep_done) begin
-          state_next = STATE_DONE;
+          state_run = STATE_DONE;
         end
       end
       default: begin
-        state_next = state;
+        state_run = state;
       end
     endcase
+  end
+
+  // A start overrides the rest, so the strobe pin only gates the last step.
+  always_comb begin
     if (frame_load) begin
       state_next = STATE_ACCUMULATE;
+    end else begin
+      state_next = state_run;
     end
   end
 
@@ -101,8 +108,8 @@ module cir_control
     end else begin
       state <= state_next;
       frame_start <= frame_load;
-      sweep_start <= (state_next == STATE_SWEEP) && (state != STATE_SWEEP);
-      res_done <= (state_next == STATE_DONE);
+      sweep_start <= !frame_load && (state_run == STATE_SWEEP) && (state != STATE_SWEEP);
+      res_done <= !frame_load && (state_run == STATE_DONE);
       if (frame_load) begin
         found_recorded <= 1'b0;
       end else if (sfd_found && in_frame) begin
@@ -116,17 +123,25 @@ module cir_control
     end
   end
 
-  // frame copy
+  // Sample the offset at every edge, so that the fold path finds the value
+  // from the start edge in the frame_start cycle.
+  always_ff @(posedge clk) begin
+    frame_offset <= sfd_offset;
+  end
+
+  // Take the frame copy one edge after the start, on frame_start, to keep the
+  // strobe pin off the load enable. The configuration lands in the active
+  // register one cycle late as well, so the copy still sees it as it was at
+  // the start edge.
   cir_clock_gate u_copy_gate (
     .clk         (clk),
-    .enable      (frame_load),
+    .enable      (frame_start),
     .test_enable (test_enable),
     .gated_clk   (copy_clk)
   );
 
   always_ff @(posedge copy_clk) begin
-    frame_offset <= sfd_offset;
-    frame_length <= config_length;
+    frame_symbols <= length_clamped;
     frame_kp_shift <= config_kp_shift;
     frame_ki_shift <= config_ki_shift;
     frame_result_shift <= config_result_shift;
@@ -134,12 +149,12 @@ module cir_control
 
   // clamp the length
   always_comb begin
-    if (frame_length < LENGTH_BITS'(MIN_SYMBOLS)) begin
-      frame_symbols = 10'(MIN_SYMBOLS);
-    end else if (frame_length > LENGTH_BITS'(MAX_SYMBOLS)) begin
-      frame_symbols = 10'(MAX_SYMBOLS);
+    if (config_length < LENGTH_BITS'(MIN_SYMBOLS)) begin
+      length_clamped = 10'(MIN_SYMBOLS);
+    end else if (config_length > LENGTH_BITS'(MAX_SYMBOLS)) begin
+      length_clamped = 10'(MAX_SYMBOLS);
     end else begin
-      frame_symbols = frame_length;
+      length_clamped = config_length;
     end
   end
 

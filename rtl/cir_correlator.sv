@@ -9,7 +9,7 @@ module cir_correlator
   input  logic                 rst_n,
   input  logic                 test_enable,
 
-  input  logic                 frame_load,
+  input  logic                 frame_start,
   input  logic [CODE_BITS-1:0] config_code,
   input  logic [2:0]           result_shift,
   input  logic                 sweep_start,
@@ -36,6 +36,7 @@ module cir_correlator
   localparam logic [2:0] GAP_CYCLES = 3'(LAG_ROWS - 1);
 
   logic [CODE_LENGTH-1:0][1:0] code;
+  logic [CODE_LENGTH-1:0][1:0] code_next;
   logic code_clk;
   logic accumulate;
 
@@ -65,6 +66,13 @@ module cir_correlator
   logic [7:0] out_word;
   logic [7:0][22:0] out_sum_i;
   logic [7:0][22:0] out_sum_q;
+  logic select_clk;
+  logic select_active;
+  logic select_write;
+  logic select_last;
+  logic [6:0] select_word;
+  logic [7:0][22:0] select_sum_i;
+  logic [7:0][22:0] select_sum_q;
   logic [7:0][31:0] out_lanes;
   logic [2:0] out_source;
   logic [7:0][31:0] out_banks;
@@ -77,19 +85,23 @@ module cir_correlator
   // after every pass and serves as the frame copy of the code.
   cir_clock_gate u_code_gate (
     .clk         (clk),
-    .enable      (frame_load || accumulate),
+    .enable      (frame_start || accumulate),
     .test_enable (test_enable),
     .gated_clk   (code_clk)
   );
 
-  always_ff @(posedge code_clk) begin
-    if (frame_load) begin
+  always_comb begin
+    if (frame_start) begin
       for (int tap = 0; tap < CODE_LENGTH; tap++) begin
-        code[tap] <= config_code[2 * ((CODE_LENGTH - tap) % CODE_LENGTH) +: 2];
+        code_next[tap] = config_code[2 * ((CODE_LENGTH - tap) % CODE_LENGTH) +: 2];
       end
     end else begin
-      code <= {code[CODE_LENGTH-2:0], code[CODE_LENGTH-1]};
+      code_next = {code[CODE_LENGTH-2:0], code[CODE_LENGTH-1]};
     end
+  end
+
+  always_ff @(posedge code_clk) begin
+    code <= code_next;
   end
 
   // Leave LAG_ROWS - 1 idle cycles between passes, so that the write-out has
@@ -185,13 +197,26 @@ module cir_correlator
 
   // lag rows
   for (genvar row = 0; row < LAG_ROWS; row++) begin : g_row
+    logic positive;
+    logic negative;
+
+    // Decode the row's element from the next code tap, so that the operand
+    // select starts from a register beside the row. Plus and minus are kept
+    // rather than nonzero and negative, because a nonzero flop would have the
+    // same input as the code flop and synthesis would merge the two.
+    always_ff @(posedge code_clk) begin
+      positive <= code_next[row][0] && !code_next[row][1];
+      negative <= code_next[row][0] && code_next[row][1];
+    end
+
     cir_lag_row u_row (
       .clk           (clk),
       .test_enable   (test_enable),
       .accumulate    (accumulate),
       .first_step    (step_first[5]),
       .initial_value (23'(round_half)),
-      .code          (code[row]),
+      .positive      (positive),
+      .negative      (negative),
       .taps          (row_input),
       .sum_i         (row_sum_i[row]),
       .sum_q         (row_sum_q[row])
@@ -231,15 +256,42 @@ module cir_correlator
     end
   end
 
+  // Register the selected sums, so that the row select and the shift and
+  // saturation take a cycle each.
+  cir_clock_gate u_select_gate (
+    .clk         (clk),
+    .enable      (out_active),
+    .test_enable (test_enable),
+    .gated_clk   (select_clk)
+  );
+
+  always_ff @(posedge select_clk) begin
+    select_sum_i <= out_sum_i;
+    select_sum_q <= out_sum_q;
+    select_word <= out_word[6:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_active <= 1'b0;
+      select_write <= 1'b0;
+      select_last <= 1'b0;
+    end else begin
+      select_active <= out_active;
+      select_write <= out_active && (out_word <= 8'(CODE_LENGTH - 1));
+      select_last <= out_active && (out_word == 8'(CODE_LENGTH - 1));
+    end
+  end
+
   // shift and saturate
   for (genvar lane = 0; lane < 8; lane++) begin : g_result
-    assign out_lanes[lane] = {saturate(out_sum_q[lane], result_shift), saturate(out_sum_i[lane], result_shift)};
+    assign out_lanes[lane] = {saturate(select_sum_q[lane], result_shift), saturate(select_sum_i[lane], result_shift)};
   end
 
   // permute lanes to banks, lane i of word q goes to bank (i + q) mod 8
   always_comb begin
     for (int bank = 0; bank < 8; bank++) begin
-      out_source = 3'(bank) - out_word[2:0];
+      out_source = 3'(bank) - select_word[2:0];
       out_banks[bank] = out_lanes[out_source];
     end
   end
@@ -247,14 +299,14 @@ module cir_correlator
   // write register
   cir_clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (out_active),
+    .enable      (select_active),
     .test_enable (test_enable),
     .gated_clk   (write_clk)
   );
 
   always_ff @(posedge write_clk) begin
     wr_data <= out_banks;
-    wr_addr <= {1'b1, out_word[6:0]};
+    wr_addr <= {1'b1, select_word};
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -262,8 +314,8 @@ module cir_correlator
       wr_en <= 1'b0;
       wr_last <= 1'b0;
     end else begin
-      wr_en <= out_active && (out_word <= 8'(CODE_LENGTH - 1));
-      wr_last <= out_active && (out_word == 8'(CODE_LENGTH - 1));
+      wr_en <= select_write;
+      wr_last <= select_last;
     end
   end
 

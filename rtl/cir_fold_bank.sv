@@ -9,6 +9,7 @@ module cir_fold_bank (
   output logic signed [8:0] term
 );
 
+  logic [13:0]        staged_sample;
   logic signed [6:0]  sample_i;
   logic signed [6:0]  sample_q;
   logic signed [15:0] stored_i;
@@ -20,8 +21,14 @@ module cir_fold_bank (
   logic signed [8:0]  part_i;
   logic signed [8:0]  part_q;
 
-  assign sample_i = sample[6:0];
-  assign sample_q = sample[13:7];
+  // Register the sample at the bank, because the permute that feeds it sits
+  // at the center of the bank row.
+  always_ff @(posedge clk) begin
+    staged_sample <= sample;
+  end
+
+  assign sample_i = staged_sample[6:0];
+  assign sample_q = staged_sample[13:7];
   assign stored_i = stored[15:0];
   assign stored_q = stored[31:16];
 

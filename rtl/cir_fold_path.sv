@@ -161,9 +161,11 @@ module cir_fold_path (
   end
 
   // Move lanes to banks
+  // The permute registers the rotator sums, and each bank registers its
+  // sample again, so the wire to the far banks has a cycle of its own.
   cir_permute u_permute (
     .clk         (main_clk),
-    .word_lane   (stage_index[5][2:0]),
+    .word_lane   (stage_index[4][2:0]),
     .lane_sample (lane_sample),
     .bank_sample (bank_sample)
   );

@@ -17,8 +17,6 @@ module cir_freq_loop (
   output logic [23:0]           loop_frequency
 );
 
-  logic [3:0]              kp_shift;
-  logic [3:0]              ki_shift;
   logic [3:0][9:0]         pair_sum;
   logic [1:0][10:0]        quad_sum;
   logic [11:0]             word_sum;
@@ -36,14 +34,6 @@ module cir_freq_loop (
   logic                    term_valid;
 
   assign term_valid = word_valid & ~word_first;
-
-  // Keep the loop gains
-  always_ff @(posedge clk) begin
-    if (frame_start) begin
-      kp_shift <= frame_kp_shift;
-      ki_shift <= frame_ki_shift;
-    end
-  end
 
   // Sum the eight lanes
   always_ff @(posedge clk) begin
@@ -108,10 +98,11 @@ module cir_freq_loop (
   end
 
   // Scale by the loop gains
+  // Control holds the gains for the whole frame, so they are not copied here.
   always_ff @(posedge clk) begin
     if (symbol_ready) begin
-      ki_part <= $signed(symbol_sum) >>> ki_shift;
-      kp_part <= $signed(symbol_sum) >>> kp_shift;
+      ki_part <= $signed(symbol_sum) >>> frame_ki_shift;
+      kp_part <= $signed(symbol_sum) >>> frame_kp_shift;
     end
   end
 

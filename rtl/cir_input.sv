@@ -62,6 +62,9 @@ module cir_input (
   end
 
   // Select beats and words
+  // Control holds the frame length from the cycle after frame_start on, which
+  // is before the first word can be taken.
+  assign last_symbol = 9'(frame_symbols - 10'd1);
   assign beat_used = active & beat_valid;
   assign word_take = beat_used & (skip_count == 7'd0);
   assign symbol_end = (word_count == LastWord);
@@ -103,11 +106,10 @@ module cir_input (
     end
   end
 
-  // Keep the frame settings
+  // Keep the lane shift
   always_ff @(posedge clk) begin
     if (frame_start) begin
       lane_shift <= frame_offset[2:0];
-      last_symbol <= 9'(frame_symbols - 10'd1);
     end
   end
 

@@ -7,7 +7,8 @@ module cir_lag_row (
   input  logic             accumulate,
   input  logic             first_step,
   input  logic [22:0]      initial_value,
-  input  logic [1:0]       code,
+  input  logic             positive,
+  input  logic             negative,
   input  logic [7:0][31:0] taps,
 
   output logic [7:0][22:0] sum_i,
@@ -15,8 +16,6 @@ module cir_lag_row (
 );
 
   logic row_clk;
-  logic nonzero;
-  logic negative;
 
   cir_clock_gate u_row_gate (
     .clk         (clk),
@@ -24,10 +23,6 @@ module cir_lag_row (
     .test_enable (test_enable),
     .gated_clk   (row_clk)
   );
-
-  // code element: bit 0 nonzero, bit 1 negative
-  assign nonzero = code[0];
-  assign negative = code[0] && code[1];
 
   // Subtract as an add of the inverted tap with a carry in, so that each
   // accumulator keeps a single 23-bit adder.
@@ -43,8 +38,8 @@ module cir_lag_row (
     assign tap_q = 23'($signed(taps[lane][31:16]));
     assign base_i = first_step ? initial_value : sum_i[lane];
     assign base_q = first_step ? initial_value : sum_q[lane];
-    assign operand_i = nonzero ? (tap_i ^ {23{negative}}) : 23'd0;
-    assign operand_q = nonzero ? (tap_q ^ {23{negative}}) : 23'd0;
+    assign operand_i = (tap_i & {23{positive}}) | (~tap_i & {23{negative}});
+    assign operand_q = (tap_q & {23{positive}}) | (~tap_q & {23{negative}});
 
     always_ff @(posedge row_clk) begin
       sum_i[lane] <= base_i + operand_i + 23'(negative);

@@ -95,13 +95,11 @@ module cir_rotator_lane (
 
   // Derotate and round half up
   // The table keeps every derotated value within 1440, so bits 11 to 5 of the
-  // sum hold the rounded result without wrap.
+  // sum hold the rounded result without wrap. The result is registered after
+  // the lane to bank permute.
   assign sum_i = 13'(product_ic) + 13'(product_qs) + 13'sd16;
   assign sum_q = 13'(product_qc) - 13'(product_is) + 13'sd16;
-
-  always_ff @(posedge clk) begin
-    rotated[6:0] <= 7'(sum_i >>> 5);
-    rotated[13:7] <= 7'(sum_q >>> 5);
-  end
+  assign rotated[6:0] = 7'(sum_i >>> 5);
+  assign rotated[13:7] = 7'(sum_q >>> 5);
 
 endmodule

@@ -98,7 +98,7 @@ module nakara_cir
   logic [7:0][31:0] port_b_data;
   logic read_pending;
   logic [2:0] rotation_access;
-  logic [2:0] rotation;
+  logic [7:0][2:0] lane_source;
   logic [7:0][31:0] bank_read_data;
   logic [7:0][31:0] read_data;
   logic [7:0][31:0] read_lanes;
@@ -235,10 +235,15 @@ module nakara_cir
   assign port_b_data = ({256{fold_wr_en}} & fold_wr_data)
                      | ({256{correlator_wr_en}} & correlator_wr_data);
 
-  // rotation of the word in the read-data registers
+  // Register the source bank of every lane (lane i of word w sits in bank
+  // (i + w) mod 8), so that the 256 unpermute muxes do not hang on one
+  // rotation register. The sources hold different values, so synthesis keeps
+  // at least their top bits apart.
   always_ff @(posedge clk) begin
     rotation_access <= port_a_addr[2:0];
-    rotation <= rotation_access;
+    for (int lane = 0; lane < 8; lane++) begin
+      lane_source[lane] <= 3'(lane) + rotation_access;
+    end
   end
 
   // banks and read-data registers
@@ -271,9 +276,9 @@ module nakara_cir
   end
 
   cir_unpermute u_unpermute (
-    .bank_data (read_data),
-    .rotation  (rotation),
-    .lane_data (read_lanes)
+    .bank_data   (read_data),
+    .lane_source (lane_source),
+    .lane_data   (read_lanes)
   );
 
   // correlator and peak
@@ -281,7 +286,7 @@ module nakara_cir
     .clk          (clk),
     .rst_n        (rst_sync_n),
     .test_enable  (scan_en),
-    .frame_load   (frame_load),
+    .frame_start  (frame_start),
     .config_code  (active[CODE_LSB +: CODE_BITS]),
     .result_shift (frame_result_shift),
     .sweep_start  (sweep_start),

@@ -18,3 +18,10 @@ sdc = ["constraints/nakara_cir.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/nakara_cir.sdc"]
+
+# scan muxes and chain wiring come from the flow
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow replaces every flip-flop with its scan twin and stitches nine chains after placement; scan_in is unread and scan_out tied low in the RTL"
