@@ -1,0 +1,104 @@
+# Nakara-CIR flow settings
+
+FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = nakara_cir
+export DESIGN_NICKNAME = nakara_cir
+export PLATFORM = ihp-sg13g2
+
+# Sources
+# Read the file list from design.json, or every file in rtl/ while that list is empty.
+DESIGN_JSON = $(PROJECT_DIR)/design.json
+ifneq ($(wildcard $(DESIGN_JSON)),)
+  RTL_FILES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+  RTL_INCLUDES := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["inc"]))' $(DESIGN_JSON))
+endif
+ifneq ($(strip $(RTL_FILES)),)
+  export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
+  export VERILOG_INCLUDE_DIRS = $(addprefix $(PROJECT_DIR)/,$(RTL_INCLUDES))
+else
+  export VERILOG_FILES = $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+  export VERILOG_INCLUDE_DIRS = $(PROJECT_DIR)/rtl
+endif
+export SYNTH_HDL_FRONTEND = slang
+ifneq ($(LAG_ROWS),)
+  export VERILOG_TOP_PARAMS = LAG_ROWS $(LAG_ROWS)
+endif
+
+# Constraints
+# Read the SDC in its flow mode, with scan_en and scan_mode free, so that scan_en gets a
+# buffer tree and the scan paths get hold repair. Sign-off holds them in each of its modes.
+export SDC_FILE = $(PROJECT_DIR)/constraints/nakara_cir.sdc
+export CIR_SDC_FILE = $(SDC_FILE)
+export SIGNOFF_MODE = flow
+
+# SRAM banks
+SRAM_NAME = RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+export CIR_SRAM = $(SRAM_NAME)
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM_NAME).lef
+export ADDITIONAL_LIBS = $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM_NAME).gds
+
+# Corners
+# Synthesis maps at the slow corner, where the clock is met.
+LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+# Use ABC's area script, which also maps for delay and gives faster logic on this kit
+# than the speed script. Its buffers are removed at the floorplan and left out of every
+# count.
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7011
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_HIERARCHICAL = 0
+
+# Floorplan
+export CIR_UTILIZATION = 0.46
+export CIR_ASPECT_RATIO = 1.25
+export CIR_KEEPOUT = 0.22 0.28
+export CIR_CORE_MARGIN = 9.6 11.34
+export CIR_MACRO_HALO = 20
+export CIR_CENTER_GAP = 200
+
+# Share tie cells in floorplan.tcl instead of giving every load its own
+export CIR_TIE_FANOUT = 8
+export SKIP_REPAIR_TIE_FANOUT = 1
+
+export CIR_PIN_ORDER = $(FLOW_DIR)/pin_order.cfg
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/die_size.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/rows.tcl
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MAKE_TRACKS = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2
+
+# Placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+
+# Leave out the placer's routability passes. Its own estimate read 16% of the tiles
+# overflowed where global routing then found none, and its reruns doubled the placement
+# time and raised TNS from -4.7 to -33.5 ns.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+
+# Repair
+export HOLD_SLACK_MARGIN = 0.05
+export TNS_END_PERCENT = 100
+
+# Reports
+export SKIP_REPORT_METRICS = 1
