@@ -21,7 +21,6 @@ module cir_control
   input  logic       drain_done,
   input  logic       sweep_done,
 
-  output logic       frame_load,
   output logic       frame_start,
   output logic [9:0] frame_offset,
   output logic [9:0] frame_symbols,
@@ -46,6 +45,7 @@ module cir_control
   state_t state;
   state_t state_run;
   state_t state_next;
+  logic frame_load;
   logic in_frame;
   logic copy_clk;
   logic [9:0] length_clamped;

@@ -48,7 +48,6 @@ module cir_correlator
   logic issue;
 
   logic [5:0] step_valid;
-  logic [5:0] step_first;
   logic [5:0] step_last;
   logic [4:0] reread;
 
@@ -57,6 +56,8 @@ module cir_correlator
   logic row_input_clk;
   logic [7:0][31:0] row_input;
   logic [6:0] round_half;
+  logic [LAG_ROWS-1:0] row_first;
+  logic [LAG_ROWS-1:0] row_first_set;
 
   logic [LAG_ROWS-1:0][7:0][22:0] row_sum_i;
   logic [LAG_ROWS-1:0][7:0][22:0] row_sum_q;
@@ -71,6 +72,7 @@ module cir_correlator
   logic select_write;
   logic select_last;
   logic [6:0] select_word;
+  logic [2:0] select_shift;
   logic [7:0][22:0] select_sum_i;
   logic [7:0][22:0] select_sum_q;
   logic [7:0][31:0] out_lanes;
@@ -147,14 +149,12 @@ module cir_correlator
       rd_en <= 1'b0;
       rd_addr <= 8'd0;
       step_valid <= '0;
-      step_first <= '0;
       step_last <= '0;
       reread <= '0;
     end else begin
       rd_en <= issue || peak_final;
       rd_addr <= peak_final ? {1'b1, peak_word} : {1'b0, word};
       step_valid <= {step_valid[4:0], issue};
-      step_first <= {step_first[4:0], issue && (step == 7'd0)};
       step_last <= {step_last[4:0], issue && (step == LAST_STEP)};
       reread <= {reread[3:0], peak_final};
     end
@@ -195,6 +195,26 @@ module cir_correlator
     round_half <= (result_shift == 3'd0) ? 7'd0 : (7'd1 << (result_shift - 3'd1));
   end
 
+  // Flag the first step of each row in a register of its own, so that no
+  // single register selects the initial value in every accumulator. Row g is
+  // flagged once the write-out has moved past row g - 1 (row 0 after the last
+  // step), which is no later than the first step of the next pass.
+  assign row_first_set = {out_row[LAG_ROWS-2:0], step_last[5]} | {LAG_ROWS{sweep_start}};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_first <= '0;
+    end else begin
+      for (int row = 0; row < LAG_ROWS; row++) begin
+        if (row_first_set[row]) begin
+          row_first[row] <= 1'b1;
+        end else if (accumulate) begin
+          row_first[row] <= 1'b0;
+        end
+      end
+    end
+  end
+
   // lag rows
   for (genvar row = 0; row < LAG_ROWS; row++) begin : g_row
     logic positive;
@@ -213,7 +233,7 @@ module cir_correlator
       .clk           (clk),
       .test_enable   (test_enable),
       .accumulate    (accumulate),
-      .first_step    (step_first[5]),
+      .first_step    (row_first[row]),
       .initial_value (23'(round_half)),
       .positive      (positive),
       .negative      (negative),
@@ -257,7 +277,8 @@ module cir_correlator
   end
 
   // Register the selected sums, so that the row select and the shift and
-  // saturation take a cycle each.
+  // saturation take a cycle each. The write-out keeps its own copy of the
+  // result shift beside the saturation, away from the frame copy in control.
   cir_clock_gate u_select_gate (
     .clk         (clk),
     .enable      (out_active),
@@ -269,6 +290,7 @@ module cir_correlator
     select_sum_i <= out_sum_i;
     select_sum_q <= out_sum_q;
     select_word <= out_word[6:0];
+    select_shift <= result_shift;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -285,7 +307,7 @@ module cir_correlator
 
   // shift and saturate
   for (genvar lane = 0; lane < 8; lane++) begin : g_result
-    assign out_lanes[lane] = {saturate(select_sum_q[lane], result_shift), saturate(select_sum_i[lane], result_shift)};
+    assign out_lanes[lane] = {saturate(select_sum_q[lane], select_shift), saturate(select_sum_i[lane], select_shift)};
   end
 
   // permute lanes to banks, lane i of word q goes to bank (i + q) mod 8

@@ -55,12 +55,12 @@ module cir_fold_path (
   logic [7:0][13:0]  bank_sample;
   logic [7:0][8:0]   term;
 
-  // Stage tags (stage 1 holds the aligned word, stage 7 the fold write)
-  logic [7:2]        stage_valid;
-  logic [7:2]        stage_first;
-  logic [7:2]        stage_symbol_last;
-  logic [7:2]        stage_frame_last;
-  logic [6:2][6:0]   stage_index;
+  // Stage tags (stage 1 holds the aligned word, stage 8 the fold write)
+  logic [8:2]        stage_valid;
+  logic [8:2]        stage_first;
+  logic [8:2]        stage_symbol_last;
+  logic [8:2]        stage_frame_last;
+  logic [7:2][6:0]   stage_index;
 
   // Gate the pipeline clocks
   // The enable includes frame_start so that the restart clears the pipeline
@@ -138,15 +138,15 @@ module cir_fold_path (
     end else if (frame_start) begin
       stage_valid <= '0;
     end else begin
-      stage_valid <= {stage_valid[6:2], word_valid};
+      stage_valid <= {stage_valid[7:2], word_valid};
     end
   end
 
   always_ff @(posedge main_clk) begin
-    stage_first <= {stage_first[6:2], word_first};
-    stage_symbol_last <= {stage_symbol_last[6:2], word_symbol_last};
-    stage_frame_last <= {stage_frame_last[6:2], word_frame_last};
-    stage_index <= {stage_index[5:2], word_index};
+    stage_first <= {stage_first[7:2], word_first};
+    stage_symbol_last <= {stage_symbol_last[7:2], word_symbol_last};
+    stage_frame_last <= {stage_frame_last[7:2], word_frame_last};
+    stage_index <= {stage_index[6:2], word_index};
   end
 
   // Rotate the eight lanes
@@ -161,11 +161,12 @@ module cir_fold_path (
   end
 
   // Move lanes to banks
-  // The permute registers the rotator sums, and each bank registers its
-  // sample again, so the wire to the far banks has a cycle of its own.
+  // The lanes, the permute and each bank register the sample in turn, so the
+  // wires from the lanes to the center and on to the far banks each have a
+  // cycle of their own.
   cir_permute u_permute (
     .clk         (main_clk),
-    .word_lane   (stage_index[4][2:0]),
+    .word_lane   (stage_index[5][2:0]),
     .lane_sample (lane_sample),
     .bank_sample (bank_sample)
   );
@@ -176,9 +177,9 @@ module cir_fold_path (
       rd_en <= 1'b0;
       rd_addr <= '0;
     end else begin
-      rd_en <= stage_valid[2] & ~stage_first[2] & ~frame_start;
-      if (stage_valid[2]) begin
-        rd_addr <= stage_index[2];
+      rd_en <= stage_valid[3] & ~stage_first[3] & ~frame_start;
+      if (stage_valid[3]) begin
+        rd_addr <= stage_index[3];
       end
     end
   end
@@ -187,7 +188,7 @@ module cir_fold_path (
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     cir_fold_bank u_bank (
       .clk    (bank_clk[bank]),
-      .first  (stage_first[6]),
+      .first  (stage_first[7]),
       .sample (bank_sample[bank]),
       .stored (rd_data[bank]),
       .folded (wr_data[bank]),
@@ -200,9 +201,9 @@ module cir_fold_path (
       wr_en <= 1'b0;
       wr_addr <= '0;
     end else begin
-      wr_en <= stage_valid[6] & ~frame_start;
-      if (stage_valid[6]) begin
-        wr_addr <= stage_index[6];
+      wr_en <= stage_valid[7] & ~frame_start;
+      if (stage_valid[7]) begin
+        wr_addr <= stage_index[7];
       end
     end
   end
@@ -214,10 +215,10 @@ module cir_fold_path (
     .frame_start      (frame_start),
     .frame_kp_shift   (frame_kp_shift),
     .frame_ki_shift   (frame_ki_shift),
-    .word_valid       (stage_valid[7]),
-    .word_first       (stage_first[7]),
-    .word_symbol_last (stage_symbol_last[7]),
-    .word_frame_last  (stage_frame_last[7]),
+    .word_valid       (stage_valid[8]),
+    .word_first       (stage_first[8]),
+    .word_symbol_last (stage_symbol_last[8]),
+    .word_frame_last  (stage_frame_last[8]),
     .term             (term),
     .busy             (loop_busy),
     .settled          (frame_settled),

@@ -95,11 +95,15 @@ module cir_rotator_lane (
 
   // Derotate and round half up
   // The table keeps every derotated value within 1440, so bits 11 to 5 of the
-  // sum hold the rounded result without wrap. The result is registered after
-  // the lane to bank permute.
+  // sum hold the rounded result without wrap.
   assign sum_i = 13'(product_ic) + 13'(product_qs) + 13'sd16;
   assign sum_q = 13'(product_qc) - 13'(product_is) + 13'sd16;
-  assign rotated[6:0] = 7'(sum_i >>> 5);
-  assign rotated[13:7] = 7'(sum_q >>> 5);
+
+  // Register the rounded sample in the lane, because the lanes sit at the
+  // west end of the die and the permute at its center.
+  always_ff @(posedge clk) begin
+    rotated[6:0] <= 7'(sum_i >>> 5);
+    rotated[13:7] <= 7'(sum_q >>> 5);
+  end
 
 endmodule

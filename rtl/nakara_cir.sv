@@ -50,7 +50,6 @@ module nakara_cir
   logic ring_load_refused;
   logic load_refused;
 
-  logic frame_load;
   logic frame_start;
   logic [9:0] frame_offset;
   logic [9:0] frame_symbols;
@@ -173,7 +172,6 @@ module nakara_cir
     .accum_end           (accum_end),
     .drain_done          (drain_done),
     .sweep_done          (sweep_done),
-    .frame_load          (frame_load),
     .frame_start         (frame_start),
     .frame_offset        (frame_offset),
     .frame_symbols       (frame_symbols),
@@ -308,7 +306,7 @@ module nakara_cir
     .clk            (clk),
     .rst_n          (rst_sync_n),
     .test_enable    (scan_en),
-    .clear          (frame_load),
+    .clear          (frame_start),
     .word_valid     (correlator_wr_en),
     .word_last      (correlator_wr_last),
     .word_index     (correlator_wr_addr[6:0]),
@@ -322,14 +320,15 @@ module nakara_cir
     .peak_q         (peak_q)
   );
 
-  // Mask the fold path's figures in the start cycle, so that the status word
-  // shows them cleared from the edge of the accepted start on.
+  // Mask the peak and the fold path's figures in the start cycle, so that the
+  // status word shows them cleared from the edge of the accepted start on. The
+  // peak is cleared on frame_start to keep the strobe pin off its registers.
   always_comb begin
     status_word = '0;
-    status_word[9:0] = peak_lag;
-    status_word[48:32] = peak_magnitude;
-    status_word[79:64] = peak_i;
-    status_word[95:80] = peak_q;
+    status_word[9:0] = frame_start ? 10'd0 : peak_lag;
+    status_word[48:32] = frame_start ? 17'd0 : peak_magnitude;
+    status_word[79:64] = frame_start ? 16'd0 : peak_i;
+    status_word[95:80] = frame_start ? 16'd0 : peak_q;
     status_word[105:96] = frame_start ? 10'd0 : symbols_folded;
     status_word[151:128] = frame_start ? 24'd0 : loop_frequency;
     status_word[160] = config_valid;
