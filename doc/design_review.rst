@@ -20,7 +20,7 @@ of the specification. Later work that changes the architecture gets the same rev
        the rotator, so the fold and the correlator drove port A at once.
      - serious
      - Drain state. The sweep starts only after the fold's last write, and each port has one requester.
-     - Ownership assertions in every run, ``full_rate_found``
+     - Ownership assertions in every run, ``full_rate``
    * - R2
      - ``sfd_sync`` in a sweep let a new fold overwrite the lower half under the correlator, and a lone
        ``sfd_found`` in idle or done swept stale memory.
@@ -33,25 +33,25 @@ of the specification. Later work that changes the architecture gets the same rev
        ring cycle later was lost or mixed in.
      - serious
      - The hold register has no reset and is frozen while a request is pending. Loads then are refused.
-     - ``reset_ring``, ``ring``
+     - ``ring``
    * - R4
      - After ``rst_n`` alone the active configuration stayed at reset values, because nothing sent the
        loaded values again.
      - serious
      - The ``clk`` side asks for the hold register after reset. Configuration valid is in the status word.
-     - ``reset_clk``
+     - ``clk_reset``
    * - R5
      - With 0.39 to 0.42 mm\ :sup:`2` of cells the die is about 1.83 mm wide, and the planned north double
        row ran 27 to 38 um into the keep-out.
      - serious
      - North row abutted and flush west, clear of the keep-out down to a 1,828 um core. Die size from 46% at
        the first synthesis.
-     - Floorplan run record, own floorplan check in CI
+     - Run 02 (placed floorplan), own floorplan check in CI
    * - R6
      - Two double rows forced about 290 nets through a 60 um gap with about 250 tracks on Metal2 and Metal4.
      - serious
      - Three macro rows with every pin edge facing an open band, a 200 um center gap and a central permute.
-     - Global-route run record
+     - Run 02 (global route, no overflow)
    * - M1
      - The size estimate summed to 23,200 cells at G = 4, not 25,000.
      - minor
@@ -62,7 +62,7 @@ of the specification. Later work that changes the architecture gets the same rev
      - minor
      - None needed. G is the requirements' own parameter, every value is full function, and a count still
        off 33,000 corrects the planned size.
-     - First synthesis run record
+     - Run 01 (first synthesis)
    * - M3
      - The SRAM hold figures were those of the address pins, and the count of switching inputs was 1,700
        instead of about 420.
@@ -73,7 +73,7 @@ of the specification. Later work that changes the architecture gets the same rev
      - Scan, clock tree and repair add 26 to 33% of area, not 15 to 25%.
      - minor
      - Corrected.
-     - Floorplan run record
+     - Run 02 (placed floorplan)
    * - M5
      - Clock and reset pins in the middle of the south edge fell on the south macro row.
      - minor
@@ -98,12 +98,12 @@ of the specification. Later work that changes the architecture gets the same rev
      - \|I\| + \|Q\| reaches 65,536.
      - minor
      - 17-bit magnitude.
-     - ``saturation_peak``
+     - ``saturation``
    * - M10
      - The read-data registers serve three users.
      - minor
      - Their clock gate enable is the OR of all three.
-     - ``workload``, ``result_reads``
+     - ``workload``, ``strobes``
    * - M11
      - Folded symbols of the delimiter corrupt the fold.
      - minor
@@ -123,12 +123,12 @@ of the specification. Later work that changes the architecture gets the same rev
      - A transfer on the release edge of a reset synchronizer was undefined.
      - minor
      - A reset ends at the second edge, and inputs count from the third.
-     - ``reset_clk``, ``reset_ring``
+     - ``clk_reset``, ``ring``
    * - M15
      - The frequency update beat must exceed the loop's depth at a beat on every cycle.
      - minor
      - The update takes effect at word 32 of the next symbol, counted in beats.
-     - ``freq_pull_in``, ``full_rate_found``
+     - ``freq_loop``, ``full_rate``
    * - M16
      - A ring load during a frame changed the configuration under it.
      - minor
@@ -150,7 +150,7 @@ of the specification. Later work that changes the architecture gets the same rev
      - serious
      - Every accepted start zeroes phase, frequency, integrator and symbol sum and discards updates in
        flight.
-     - ``frame_restart``
+     - ``freq_loop``
    * - C2
      - Rails, straps and feed points ran through the keep-out and could short the fuse bank at chip
        assembly.
@@ -163,10 +163,10 @@ of the specification. Later work that changes the architecture gets the same rev
        back as valid.
      - serious
      - ``sfd_sync`` is ignored and sets the dropped-frame flag while the configuration is not valid.
-     - ``reset_clk``, ``strobes``
+     - ``clk_reset``, ``strobes``
    * - C4
      - A load during the refetch after ``rst_n``, or a second load while ``clk`` stayed in reset, was
        refused without trace.
      - serious
      - Sticky load-refused flag in the status word. The firmware loads again when it is set.
-     - ``ring``, ``reset_clk``
+     - ``ring``, ``clk_reset``

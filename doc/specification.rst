@@ -6,9 +6,9 @@ Nakara-CIR folds the preamble of an IEEE 802.15.4z HRP frame (64 MHz PRF, length
 response to the time-of-arrival engine. The anchor has two receive chains for angle of arrival, and each chain
 has one instance of the block between the receiver's digital front end and the time-of-arrival engine.
 
-The block is one flat level, ``nakara_cir``, in IHP SG13G2 at 142.6 MHz (998.4 MHz / 7). It contains about
-33,000 cells and eight RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs. Its one parameter is ``LAG_ROWS`` (G), legal
-from 2 to 6 with a default of 4. The block is kept flat because 33,000 cells and eight macros route in a few
+The block is one flat level, ``nakara_cir``, in IHP SG13G2 at 142.6 MHz (998.4 MHz / 7). The customer's estimate was about
+33,000 cells, and the block contains about 40,000 (see Size) and eight RM_IHPSG13_2P_256x32_c2_bm_bist SRAMs. Its one parameter is ``LAG_ROWS`` (G), legal
+from 2 to 6 and set to 2. The block is kept flat because 40,000 cells and eight macros route in a few
 hours on one machine, while a partition would add boundary budgets, abstracts and antenna work without
 saving a run that matters.
 
@@ -511,7 +511,7 @@ macro row.
 Measured figures
 ~~~~~~~~~~~~~~~~
 
-The figures below come from the first full-size synthesis and its first floorplan, recorded in runs/.
+The figures below come from the synthesis and floorplan of commit ``d8f2862`` (runs 01 and 03 in runs/).
 
 .. list-table::
    :header-rows: 1
@@ -519,23 +519,25 @@ The figures below come from the first full-size synthesis and its first floorpla
    * - Figure
      - Value
    * - ``LAG_ROWS`` chosen
-     - pending first synthesis
-   * - Synthesized cells
-     - pending first synthesis
+     - 2
+   * - Synthesized cells (ABC buffers and tie cells left out)
+     - 39,860
+   * - Flip-flops
+     - 6,190
    * - Cell area with scan flops
-     - pending first synthesis
+     - 0.723 mm2
    * - Core W x H
-     - pending first synthesis
+     - 2082.72 x 1659.42 um
    * - Die W x H
-     - pending first synthesis
+     - 2101.92 x 1682.10 um
    * - Keep-out, wide x tall
-     - pending first synthesis
+     - 462.72 x 472.50 um
    * - North-row clearance to the keep-out
-     - pending first synthesis
+     - 223.94 um
    * - Utilization outside the keep-out (own check)
-     - pending first synthesis
+     - 46.0%
    * - Sign-off ``utilisation_pct``
-     - pending first synthesis
+     - not yet measured (needs the routed database)
 
 Power grid
 ----------
@@ -583,6 +585,11 @@ count comes nearest 33,000. Every value in that range is full function, and more
 sweep. If the count is still off 33,000, the planned size is corrected, and no logic is added or removed
 to reach it.
 
+The first synthesis gave 47,397 cells at G = 4 and 39,243 at G = 2 (run 01), so ``LAG_ROWS`` is 2 and the
+planned size is corrected to about 40,000 cells. The estimate above was low mainly in the rotator lanes
+(about 1,050 cells each), the lag rows (about 3,400 each), and the correlator's own control and write-out
+and the peak, which it left out. At G = 2 a sweep takes 8,212 cycles (57.6 us).
+
 Verification
 ------------
 
@@ -590,7 +597,7 @@ The NumPy reference model (``model/nakara_model.py``) comes before the RTL and i
 knows beats, never cycles, and its self-test checks it against small independent computations.
 
 The self-checking testbench is written from this specification and the interface specification by someone other than
-the RTL's author. It checks every result and status word against the model. It has eleven runs, which
+the RTL's author. It checks every result and status word against the model. It has eight runs, which
 together take under 40 seconds, and it holds one instance of the design at the chosen ``LAG_ROWS``.
 
 .. list-table::
@@ -602,30 +609,27 @@ together take under 40 seconds, and it holds one instance of the design at the c
    * - ``workload``
      - Valid on 7 cycles in 8 for whole symbols. It prints ``FIGURE sweep_cycles`` and
        ``FIGURE fold_msps``, and its activity gives the power estimate.
-   * - ``full_rate_found``
-     - A valid beat on every cycle, with ``sfd_found`` before the last symbol.
+   * - ``full_rate``
+     - A valid beat on every cycle, with ``sfd_found`` before the last symbol, and length fields that clamp.
    * - ``offsets``
-     - Offsets that are not a multiple of 8, and offsets 1,016 to 1,023.
-   * - ``saturation_peak``
+     - Offsets that are not a multiple of 8, and offsets 1,016 to 1,023, with gaps in the stream.
+   * - ``saturation``
      - Result saturation and the peak at full scale, with ties.
-   * - ``freq_pull_in``
-     - A frequency offset that the loop must pull in, at a valid beat on every cycle.
+   * - ``freq_loop``
+     - A frequency offset that the loop must pull in, a second frame after the stream has run on, and a
+       restart while a loop update is in flight. Every frame must match the model started from the fixed
+       state, which is what two instances must agree on.
    * - ``strobes``
-     - Each delimiter strobe in each state, and both strobes on one edge.
+     - Each delimiter strobe in each state, both strobes on one edge, and reads in flight across a start.
    * - ``ring``
-     - Ring loads in every state, a second load while one is pending, and the load-refused flag.
-   * - ``reset_clk``
-     - ``rst_n`` alone in mid-frame, an access on the first edge after it ends and the edge before,
-       ``sfd_sync`` on every cycle until the configuration returns, and a load during the refetch. A frame
-       then runs without a new load.
-   * - ``reset_ring``
-     - ``ring_rst_n`` alone in each phase of a transfer, with an access on the first edge after it ends and
-       the edge before.
-   * - ``result_reads``
-     - Reads in every state, at address 127, back to back, and in flight when a start arrives.
-   * - ``frame_restart``
-     - Successive frames with different histories, and restarts just after a symbol ends. Every frame must
-       match the model started from the fixed state, which is what two instances must agree on.
+     - Ring loads in every state, a second load while one is pending, the load-refused flag, and
+       ``ring_rst_n`` alone at twelve points of a transfer with shifts and loads on the edges around its end.
+   * - ``clk_reset``
+     - ``rst_n`` alone in mid-frame, reads on the edges around its end, ``sfd_sync`` on every cycle until the
+       configuration returns, a load during the refetch, and a frame without a new load.
+
+Every run except ``workload`` also issues a random read in about half of all cycles, so reads are checked in
+every state and at address 127.
 
 The workload counts ``sweep_cycles`` from the edge that samples ``sfd_found``, driven 64 cycles after the beat
 that completes the last symbol, to the first edge at which ``res_done`` is high. ``fold_msps`` is 8 B / (C T),
