@@ -5,6 +5,7 @@ PYTHON ?= python3
 CONFIG = signoff/nakara_cir.toml
 
 include flow/flow.mk
+include flow/handoff.mk
 
 .PHONY: all model cases bench mutants coverage early reset-xcheck ci signoff clean
 
@@ -35,6 +36,9 @@ early: flow-place
 # Four-state reset check in Icarus
 reset-xcheck:
 	bash tests/reset_xcheck.sh
+
+# Whole rebuild to GDS, sign-off and the own checks
+signoff: signoff-full
 
 # Everything that CI runs
 ci:

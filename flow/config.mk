@@ -30,7 +30,7 @@ endif
 # Read the SDC in its flow mode, with scan_en and scan_mode free, so that scan_en gets a
 # buffer tree and the scan paths get hold repair. Sign-off holds them in each of its modes.
 export SDC_FILE = $(PROJECT_DIR)/constraints/nakara_cir.sdc
-export CIR_SDC_FILE = $(SDC_FILE)
+export CIR_SDC_FILE := $(SDC_FILE)
 export SIGNOFF_MODE = flow
 
 # SRAM banks
@@ -92,13 +92,38 @@ export GPL_TIMING_DRIVEN = 1
 # time and raised TNS from -4.7 to -33.5 ns.
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Stitch the scan chains once the cells have places. The pins are placed at the
+# floorplan, so the flow skips its placement without pins and the hook after it would
+# see no locations.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+
 # Clock tree
+# The banks leave the tree before it is built and join an early branch after it. Their
+# clock pins then switch CIR_SRAM_CLOCK_LEAD ahead of the mean register, which covers
+# the banks' 1.03 ns input hold less a fold register's 0.32 ns clock-to-output with
+# margin, and gives the read path the same time.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export PRE_CTS_TCL = $(FLOW_DIR)/sram_clock_detach.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CIR_SRAM_CLOCK_LEAD = 1.2
 
 # Repair
 export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+
+# Global route
+# Set the layer adjustments again, because the router reads them only in its own session
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# Detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# Fill without decap cells, which break Metal1 spacing here
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # Reports
 export SKIP_REPORT_METRICS = 1

@@ -13,7 +13,7 @@ FLOW_SETTINGS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR MIN_ROUTING_L
   CIR_PIN_ORDER CIR_SDC_FILE CIR_SRAM
 FLOW_ENV = $(FLOW_WORK)/settings.sh
 
-.PHONY: flow-synth flow-floorplan flow-place flow-report flow-ci check-floorplan
+.PHONY: flow-synth flow-floorplan flow-place flow-report flow-ci check-floorplan flow-cts flow-grt flow-route flow-final
 
 flow-synth:
 	$(ORFS) synth
@@ -43,3 +43,23 @@ flow-ci: flow-place $(FLOW_ENV)
 	. $(FLOW_ENV) && PLACED_ODB=$(FLOW_RESULTS)/3_place.odb \
 	  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit $(FLOW_PROJECT)/flow/ci_check.tcl
 	$(MAKE) --no-print-directory -f $(FLOW_PROJECT)/flow/flow.mk check-floorplan
+
+# Later stages, each from the database that the stage before saved
+STAGE_REPORT = . $(FLOW_ENV) && STAGE_NAME=$(1) STAGE_ODB=$(FLOW_RESULTS)/$(2) STAGE_PARASITICS=$(3) \
+  FLOW_REPORT=$(FLOW_WORK)/$(1)_timing.rpt FLOW_PICTURE=$(FLOW_WORK)/nakara_cir_$(1).png QT_QPA_PLATFORM=offscreen \
+  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit $(FLOW_PROJECT)/flow/report_stage.tcl
+
+flow-cts: $(FLOW_ENV)
+	$(ORFS) do-cts
+	$(call STAGE_REPORT,cts,4_cts.odb,placement)
+
+flow-grt: $(FLOW_ENV)
+	$(ORFS) do-grt
+	$(call STAGE_REPORT,grt,5_1_grt.odb,global_routing)
+
+flow-route:
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+flow-final: $(FLOW_ENV)
+	$(ORFS) do-finish do-gds
+	$(call STAGE_REPORT,final,6_final.odb,$(FLOW_RESULTS)/6_final.spef)

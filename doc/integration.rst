@@ -1,0 +1,250 @@
+Nakara-CIR integration notes
+============================
+
+Nakara-CIR is delivered as one hard block, ``nakara_cir``, in IHP SG13G2. It runs at 142.6 MHz on ``clk``
+and contains about 40,000 standard cells and eight ``RM_IHPSG13_2P_256x32_c2_bm_bist`` SRAMs. The anchor
+uses two instances, one for each receive chain. These notes tell you how to place, power, connect and time
+the block on the chip. The ports and their behaviour are specified in the interface specification.
+
+Views
+-----
+
+You build every view from the final database with ``make views``. The files are written to
+``build/views/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``nakara_cir.gds``
+     - Layout, with the SRAMs and standard cells merged in
+   * - ``nakara_cir.lef``
+     - Abstract, with the pins, the L-shaped outline on the ``OVERLAP`` layer and obstructions on Metal1 to
+       TopMetal1 that leave the keep-out corner open
+   * - ``nakara_cir_slow.lib``
+     - Timing model at the slow corner (1.08 V, 125 C, SRAMs at 1.08 V, 125 C), with parasitics at maximum RC
+   * - ``nakara_cir_fast.lib``
+     - Timing model at the fast corner (1.32 V, -40 C, SRAMs at 1.32 V, -55 C), with parasitics at minimum RC
+   * - ``nakara_cir.v``
+     - Gate-level netlist without fill and decap cells
+   * - ``nakara_cir_slow.spef``, ``nakara_cir_fast.spef``
+     - Extracted parasitics at maximum and minimum RC
+   * - ``nakara_cir_func.sdc``, ``nakara_cir_shift.sdc``
+     - Block constraints of each mode, written by the timer after the clock tree. Their port delays refer
+       to internal clock pins, so they serve to time the netlist with its SPEF, not the chip.
+   * - ``nakara_cir_pin_order.cfg``
+     - Pin order, edge and layer of every signal pin
+
+The parasitics come from the PDK's OpenRCX rules, which are nominal. The capacitance is scaled by 1.12 for
+maximum RC and by 0.88 for minimum RC, which covers the spread of the PDK's other rule sets.
+
+Each timing model is written in an OpenROAD session that loads only its own corner. The models are
+written in ``func`` mode from the block constraints without the driving cell and without the OCV derates.
+Your chip constraints supply the drive of each input and apply the derates to the model's arcs. The clock
+insertion delay of the block is part of every arc.
+
+Outline and keep-out
+--------------------
+
+The die is 2,101.92 um wide and 1,682.10 um tall. The fuse-bank keep-out is the north-east corner from
+x = 1,639.20 um to the east edge and from y = 1,209.60 um to the north edge, that is 462.72 um by
+472.50 um (block coordinates, origin at the south-west corner). The block has no cells, rows, signal
+routing, supply straps or fill in that corner. The corner is reserved for the chip's trim fuse bank, and
+you must keep your own cells and routing out of it as well, apart from the fuse bank itself.
+
+The LEF gives ``SIZE`` as the full rectangle, so a tool that ignores the ``OVERLAP`` layer will see the
+block covering the corner. Place the fuse bank with the ``OVERLAP`` polygon in view, or with a placement
+blockage of your own over the block's corner removed.
+
+Power
+-----
+
+The block has one supply, ``VDD`` at 1.2 V nominal, and ground ``VSS``. Its supply pins are vertical
+TopMetal1 straps, 2.2 um wide, with a pitch of 75.6 um for each net:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Strap centres
+     - Straps
+   * - ``VDD``
+     - x = 61.0 + 75.6 k um
+     - 27
+   * - ``VSS``
+     - x = 23.2 + 75.6 k um
+     - 28
+
+The straps run from the south edge of the core to its north edge, except the six of each net east of
+x = 1,639.20 um, which end at y = 1,207.96 um below the keep-out. Below TopMetal1 the grid has Metal5
+straps over the SRAMs and Metal1 rails along the cell rows. TopMetal2 is left entirely to the chip.
+
+The IR-drop analysis assumes horizontal chip TopMetal2 straps that cross the block and connect to every
+TopMetal1 strap of the same net with TopVia2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - TopMetal2 strap centres
+     - Feed points
+   * - ``VDD``
+     - y = 90 + 180 k um, k = 0 to 8
+     - 231
+   * - ``VSS``
+     - y = 180 + 180 k um, k = 0 to 8
+     - 234
+
+A feed point is each crossing of a TopMetal2 strap with a TopMetal1 strap of its net. The block has no
+straps in the keep-out, so no feed point lies there. The sign-off
+configuration lists every feed point. The static drop must stay under 3% of the supply per rail, measured
+from these points. That 3% is the block's share, so the drop of your TopMetal2 grid down to the crossings
+must be budgeted separately. If your TopMetal2 pitch is coarser than 180 um for each net, or your straps
+land elsewhere, the analysis must be repeated with your feed points.
+
+Pins
+----
+
+Every signal pin is on the edge and in the order that ``flow/pin_order.cfg`` gives. The spans are fractions
+of the edge's length, counted from its south or west end, and ports are listed in rising coordinate order.
+No pin is on the north edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 18 62
+
+   * - Edge
+     - Layer
+     - Span
+     - Ports, in rising order
+   * - west
+     - Metal3
+     - 0.30 to 0.70
+     - ``s_axis_tvalid``, ``s_axis_tdata[0]`` to ``s_axis_tdata[63]``
+   * - south
+     - Metal2
+     - 0.800 to 0.836
+     - ``sfd_sync``, ``sfd_found``, ``sfd_offset[0]`` to ``sfd_offset[9]``
+   * - south
+     - Metal2
+     - 0.852 to 0.870
+     - ``clk``, ``rst_n``, ``ring_clk``, ``ring_rst_n``
+   * - south
+     - Metal2
+     - 0.886 to 0.904
+     - ``ring_in``, ``ring_shift``, ``ring_load``, ``ring_out``
+   * - south
+     - Metal2
+     - 0.920 to 0.980
+     - ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``scan_in[8]``, ``scan_out[0]`` to ``scan_out[8]``
+   * - east
+     - Metal3
+     - 0.04 to 0.06
+     - ``res_rd``, ``res_addr[0]`` to ``res_addr[6]``
+   * - east
+     - Metal3
+     - 0.07 to 0.56
+     - ``res_valid``, ``res_done``, ``res_data[0]`` to ``res_data[255]``
+
+Signals inside the block route on Metal1 to Metal5, and every pin is on Metal2 or Metal3. The sample input
+faces the receiver's front end on the west, and the result port faces the time-of-arrival engine on the
+lower east edge.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Function
+     - ``func``
+     - ``shift``
+   * - ``clk``
+     - Main clock
+     - 7.011 ns (142.6 MHz)
+     - 40 ns from the tester
+   * - ``ring_clk``
+     - Register ring and scan chain 8
+     - 40 ns, asynchronous to ``clk``
+     - 40 ns from the tester
+   * - ``rst_n``
+     - Reset of the ``clk`` domain, active low
+     - asynchronous, released through a two-flop synchronizer
+     - drives the flops directly
+   * - ``ring_rst_n``
+     - Reset of the ``ring_clk`` domain, active low
+     - asynchronous, released through a two-flop synchronizer
+     - drives the flops directly
+
+The two clocks are never timed together. Every crossing inside the block, and the path from each reset pin
+to its synchronizer, is bounded to 7.0 ns, so you need no constraint between the clocks beyond declaring
+them asynchronous. Each clock must reach its pin with a slew the driving cell ``sg13g2_buf_2`` would give,
+or better.
+
+The input and output budgets in ``nakara_cir_func.sdc`` count from the mean clock arrival at the block's
+registers. Every port register sits at its pin. Inside the block the SRAM clocks are built to arrive earlier
+than the register clocks, which settles the SRAM input hold. The insertion delays are given in the results
+below, and the timing models already contain them.
+
+Scan
+----
+
+The block has full scan with nine chains. The flow replaces every flip-flop with its scan twin and stitches
+the chains after placement, in stripes from west to east. No chain crosses between clocks, so the chains
+contain no lockup latch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - ``func``
+     - ``shift``
+   * - ``scan_mode``
+     - low
+     - high, reset synchronizers bypassed
+   * - ``scan_en``
+     - low
+     - high, every flop takes its scan input and every clock gate is open
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - unused, ``scan_out`` follows the last flop of its chain
+     - chains 0 to 7, shifted on ``clk``
+   * - ``scan_in[8]``, ``scan_out[8]``
+     - unused
+     - chain 8, shifted on ``ring_clk``
+
+Hold ``rst_n`` and ``ring_rst_n`` high while you shift. Each chain is shifted on the rising edge of its
+clock, and ``scan_out`` changes after that edge. Each port has 16 ns of the 40 ns tester clock in and out.
+The chain lengths are listed below.
+
+Results
+-------
+
+The figures below come from the final database with extracted parasitics, in ``func`` mode.
+
+Checking the block
+------------------
+
+``make own-checks`` runs the project's own checks on the final database and its views:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Script
+     - What it checks
+   * - ``scripts/scan_shift.sh``
+     - Shifts a random pattern through every chain of the netlist in Verilator and compares each
+       ``scan_out`` bit with the bit that entered its chain one chain length earlier
+   * - ``scripts/clock_report.tcl``
+     - Clock arrival at the registers on port paths and at the SRAM clock pins, at both corners
+   * - ``scripts/check_pin_order.py``
+     - Every LEF pin against the pin order, by edge, layer, span and order
+   * - ``scripts/final_report.tcl``
+     - Worst setup and hold slack of the four path groups at both corners
+   * - ``scripts/check_floorplan.tcl``
+     - Utilization outside the keep-out, keep-out, pins, macros, scan flops and supply layers
+
+``make signoff-full`` builds the block to GDS, runs sign-off and then the own checks.

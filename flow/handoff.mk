@@ -1,0 +1,94 @@
+# Nakara-CIR hand-off views and own checks
+
+HANDOFF_MK := $(abspath $(lastword $(MAKEFILE_LIST)))
+ifndef FLOW_RESULTS
+  include $(dir $(HANDOFF_MK))flow.mk
+endif
+
+VIEWS = $(FLOW_PROJECT)/build/views
+OWN_REPORTS = $(FLOW_PROJECT)/build/own_checks
+FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
+FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+SIGNOFF_CONFIG = signoff/nakara_cir.toml
+HANDOFF_THREADS = 4
+HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_MAKE = $(MAKE) --no-print-directory -f $(HANDOFF_MK)
+VIEW_FILES = nakara_cir.gds nakara_cir.lef nakara_cir.v nakara_cir_slow.spef nakara_cir_fast.spef \
+  nakara_cir_slow.lib nakara_cir_fast.lib nakara_cir_func.sdc nakara_cir_shift.sdc nakara_cir_pin_order.cfg
+ABSTRACT_DONE = $(VIEWS)/work/abstract.done
+SPEF_ENV = SLOW_SPEF=$(VIEWS)/nakara_cir_slow.spef FAST_SPEF=$(VIEWS)/nakara_cir_fast.spef
+
+.PHONY: views own-checks signoff-full scan-shift clock-report pin-order final-report
+
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+
+# Layout and pin order, as delivered
+$(VIEWS)/nakara_cir.gds: $(FINAL_GDS)
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/nakara_cir_pin_order.cfg: $(FLOW_PROJECT)/flow/pin_order.cfg
+	mkdir -p $(VIEWS)
+	cp $< $@
+
+# LEF, netlist and parasitics from one session
+$(ABSTRACT_DONE): $(FINAL_ODB) $(FLOW_ENV) $(FLOW_PROJECT)/flow/write_views.tcl $(FLOW_PROJECT)/flow/keepout.tcl
+	mkdir -p $(VIEWS)/work
+	. $(FLOW_ENV) && VIEW_STEP=abstract VIEWS_DIR=$(VIEWS) FINAL_ODB=$(FINAL_ODB) \
+	  $(HANDOFF_OPENROAD) $(FLOW_PROJECT)/flow/write_views.tcl > $(VIEWS)/work/abstract.log 2>&1 \
+	  || (tail -20 $(VIEWS)/work/abstract.log; exit 1)
+	touch $@
+
+$(VIEWS)/nakara_cir.lef $(VIEWS)/nakara_cir.v $(VIEWS)/nakara_cir_slow.spef $(VIEWS)/nakara_cir_fast.spef: $(ABSTRACT_DONE)
+
+# Timing models, one session a corner, so that neither corner's data leaks into the other
+$(VIEWS)/nakara_cir_%.lib: $(ABSTRACT_DONE) $(FLOW_PROJECT)/constraints/nakara_cir.sdc
+	. $(FLOW_ENV) && VIEW_STEP=model VIEW_CORNER=$* VIEWS_DIR=$(VIEWS) FINAL_ODB=$(FINAL_ODB) \
+	  $(HANDOFF_OPENROAD) $(FLOW_PROJECT)/flow/write_views.tcl > $(VIEWS)/work/model_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS)/work/model_$*.log; exit 1)
+
+# Constraints of each mode, as the timer reads them
+$(VIEWS)/nakara_cir_%.sdc: $(ABSTRACT_DONE) $(FLOW_PROJECT)/constraints/nakara_cir.sdc
+	. $(FLOW_ENV) && VIEW_STEP=sdc VIEW_MODE=$* VIEWS_DIR=$(VIEWS) FINAL_ODB=$(FINAL_ODB) \
+	  $(HANDOFF_OPENROAD) $(FLOW_PROJECT)/flow/write_views.tcl > $(VIEWS)/work/sdc_$*.log 2>&1 \
+	  || (tail -20 $(VIEWS)/work/sdc_$*.log; exit 1)
+
+# Own checks on the final database and its views
+scan-shift: $(VIEWS)/nakara_cir.v
+	bash $(FLOW_PROJECT)/scripts/scan_shift.sh $(VIEWS)/nakara_cir.v $(FLOW_REPORTS)/scan_chains.rpt
+
+clock-report: $(ABSTRACT_DONE)
+	mkdir -p $(OWN_REPORTS)
+	. $(FLOW_ENV) && DESIGN_ODB=$(FINAL_ODB) $(SPEF_ENV) CLOCK_REPORT=$(OWN_REPORTS)/clock_report.rpt \
+	  $(HANDOFF_OPENROAD) $(FLOW_PROJECT)/scripts/clock_report.tcl
+
+pin-order: $(VIEWS)/nakara_cir.lef
+	python3 $(FLOW_PROJECT)/scripts/check_pin_order.py $(VIEWS)/nakara_cir.lef $(FLOW_PROJECT)/flow/pin_order.cfg
+
+final-report: $(ABSTRACT_DONE)
+	mkdir -p $(OWN_REPORTS)
+	. $(FLOW_ENV) && DESIGN_ODB=$(FINAL_ODB) $(SPEF_ENV) FINAL_REPORT=$(OWN_REPORTS)/final_report.rpt \
+	  $(HANDOFF_OPENROAD) $(FLOW_PROJECT)/scripts/final_report.tcl
+
+# Run every own check, and fail at the end if any failed. The result latency is measured
+# by the testbench, which sign-off runs.
+OWN_CHECKS = scan-shift clock-report pin-order final-report check-floorplan
+
+own-checks: views
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  echo "own-checks: $$check"; \
+	  $(HANDOFF_MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	echo "own-checks: reset-xcheck"; \
+	bash $(FLOW_PROJECT)/tests/reset_xcheck.sh || failed="$$failed reset-xcheck"; \
+	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
+	echo "own-checks: every check passed"
+
+# Build to GDS, then run sign-off and the own checks
+signoff-full:
+	$(HANDOFF_MAKE) flow-place flow-cts flow-grt flow-route flow-final views
+	@cd $(FLOW_PROJECT) && status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(HANDOFF_MAKE) own-checks || status=1; \
+	exit $$status

@@ -1,0 +1,216 @@
+# Bank clock branch and repair after the tree
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set lead $::env(CIR_SRAM_CLOCK_LEAD)
+set report [open $::env(REPORTS_DIR)/cts_sram_clock.rpt w]
+
+# Read the constraints again, now counting port delays from the built tree. The banks
+# are off the tree here, and the mean counts registers alone in any case.
+set ::clock_tree_built 1
+
+# Drop the timing graph first. With a graph built, the SDC's set_load on the supply
+# ports crashes OpenSTA (VertexInEdgeIterator).
+sta::network_changed_non_sdc
+read_sdc $::env(CIR_SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# Leave scan_en and scan_mode out of setup repair. Both are constant in every sign-off
+# mode, and the flow mode's 3.6 ns budget from the mean register can't be met at clock
+# gates near the root or across to the ring flops.
+set_false_path -setup -from [get_ports {scan_en scan_mode}]
+
+# Mean latency of a list of clock pins at the slow corner, in ns
+proc mean_latency {pins} {
+  sta::worst_slack_cmd max
+  set sum 0.0
+  foreach pin $pins {
+    set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    set sum [expr {$sum + [dict get $times clk slow]}]
+  }
+  return [sta::time_sta_ui [expr {$sum / [llength $pins]}]]
+}
+
+# Create a clock buffer at a place and drive a new net from it
+proc branch_buffer {master name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block $name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  [$inst findITerm VDD] connect [$block findNet VDD]
+  [$inst findITerm VSS] connect [$block findNet VSS]
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Find the banks and the place in front of their clock pins
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CIR_SRAM)} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach name {A_CLK B_CLK} {
+    set box [[$inst findITerm $name] getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x / 2}]
+  set y [expr {$y / 2}]
+  set body [$inst getBBox]
+  set outward [expr {$y > ([$body yMin] + [$body yMax]) / 2 ? 1 : -1}]
+  lappend leaves [list $inst $x [expr {$y + $outward * 25 * $dbu}]]
+}
+
+# Pair the banks that face the same band, nearest first
+set center_x [expr {([$die xMin] + [$die xMax]) / 2}]
+set center_y [expr {([$die yMin] + [$die yMax]) / 2}]
+set pairs {}
+foreach band {north south} {
+  set free {}
+  foreach leaf $leaves {
+    if {([lindex $leaf 2] > $center_y) == ($band eq "north")} {
+      lappend free $leaf
+    }
+  }
+  while {[llength $free] > 1} {
+    set best {}
+    for {set i 0} {$i < [llength $free]} {incr i} {
+      for {set j [expr {$i + 1}]} {$j < [llength $free]} {incr j} {
+        lassign [lindex $free $i] - xi yi
+        lassign [lindex $free $j] - xj yj
+        set distance [expr {abs($xi - $xj) + abs($yi - $yj)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $i $j]
+        }
+      }
+    }
+    lassign $best - i j
+    lappend pairs [list [lindex $free $i] [lindex $free $j]]
+    set free [lreplace [lreplace $free $j $j] $i $i]
+  }
+  foreach leaf $free {
+    lappend pairs [list $leaf]
+  }
+}
+
+# Build the branch: one buffer at the die center, one for each pair of banks, and one
+# in front of each bank driving its two clock pins
+set root [branch_buffer sg13g2_buf_16 sram_clock_root $center_x $center_y]
+[$root findITerm A] connect [[$block findBTerm clk] getNet]
+set root_net [[$root findITerm X] getNet]
+set index 0
+foreach pair $pairs {
+  set x 0
+  set y 0
+  foreach leaf $pair {
+    incr x [lindex $leaf 1]
+    incr y [lindex $leaf 2]
+  }
+  set middle [branch_buffer sg13g2_buf_8 sram_clock_pair$index [expr {$x / [llength $pair]}] [expr {$y / [llength $pair]}]]
+  [$middle findITerm A] connect $root_net
+  foreach leaf $pair {
+    lassign $leaf bank x y
+    set name [string map {\\ {} [ _ ] _ . _} [$bank getName]]
+    set buffer [branch_buffer sg13g2_buf_4 sram_clock_$name $x $y]
+    [$buffer findITerm A] connect [[$middle findITerm X] getNet]
+    foreach pin {A_CLK B_CLK} {
+      set term [$bank findITerm $pin]
+      $term disconnect
+      $term connect [[$buffer findITerm X] getNet]
+    }
+  }
+  incr index
+}
+set detached [$block findNet sram_clock]
+if {$detached ne "NULL" && [llength [$detached getITerms]] == 0} {
+  odb::dbNet_destroy $detached
+}
+puts "post_cts: bank clock branch with [llength $pairs] pair buffers"
+
+# Measure the lead over the mean register
+detailed_placement
+estimate_parasitics -placement
+set bank_pins {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $::env(CIR_SRAM)" *]] {
+  if {[get_property $pin lib_pin_name] in {A_CLK B_CLK}} {
+    lappend bank_pins $pin
+  }
+}
+set registers [mean_clock_arrival clk slow]
+set banks [mean_latency $bank_pins]
+set measured [expr {$registers - $banks}]
+puts $report [format "registers %.3f ns, banks %.3f ns, lead %.3f ns, from the clk port" $registers $banks $measured]
+puts [format "post_cts: registers %.3f ns, banks %.3f ns, lead %.3f ns from the clk port" $registers $banks $measured]
+
+# Move the branch deeper into the tree when the lead exceeds the target. Only nets that
+# are reached through buffers alone qualify, since a gated net would stop the banks.
+set excess [expr {$measured - $lead}]
+if {$excess > 0.05} {
+  set best {}
+  set start [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [[get_pins sram_clock_root/A] vertices] 0] rise 1] clk slow]]
+  set nets [list [[$block findBTerm clk] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {![$term isInputSignal] || ![string match clkbuf* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm X] getNet]
+      lappend nets $output
+      set loads [expr {[llength [$output getITerms]] - 1}]
+      if {$loads >= 8} {
+        continue
+      }
+      set pin [get_pins -of_objects [get_nets [$output getName]] -filter "direction == output"]
+      set arrival [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk slow]]
+      lassign [$inst getLocation] x y
+      set distance [expr {double(abs($x - $center_x) + abs($y - $center_y)) / $dbu}]
+      set cost [expr {abs($arrival - $start - $excess) + 0.0002 * $distance}]
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $output $arrival $distance]
+      }
+    }
+  }
+  if {$best ne ""} {
+    lassign $best - tap arrival distance
+    set input [$root findITerm A]
+    $input disconnect
+    $input connect $tap
+    estimate_parasitics -placement
+    set registers [mean_clock_arrival clk slow]
+    set banks [mean_latency $bank_pins]
+    set measured [expr {$registers - $banks}]
+    puts $report [format "tap %s at %.3f ns, %.0f um from the center" [$tap getName] $arrival $distance]
+    puts $report [format "registers %.3f ns, banks %.3f ns, lead %.3f ns, target %.3f ns" $registers $banks $measured $lead]
+    puts [format "post_cts: tap %s, registers %.3f ns, banks %.3f ns, lead %.3f ns" [$tap getName] $registers $banks $measured]
+  }
+}
+
+# Record the latency of every bank clock pin
+foreach pin $bank_pins {
+  puts $report [format "%-44s %.3f ns" [get_full_name $pin] [mean_latency [list $pin]]]
+}
+close $report
+
+estimate_parasitics -placement
+puts "post_cts: before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# Repair setup and hold on the tree
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+puts "post_cts: after repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
