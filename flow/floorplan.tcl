@@ -133,10 +133,12 @@ foreach {cell port} [concat $::env(TIEHI_CELL_AND_PORT) $::env(TIELO_CELL_AND_PO
       }
       lappend groups $group
     }
+    # Name each new net apart from its cell, because Verilog readers refuse a net and an
+    # instance of one name
     foreach group [lrange $groups 1 end] {
       set name "[$inst getName]_share$ties"
       set copy [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set net [odb::dbNet_create $block "${name}_net"]
       [$copy findITerm $port] connect $net
       foreach term $group {
         $term disconnect

@@ -32,11 +32,12 @@ proc mean_latency {pins} {
   return [sta::time_sta_ui [expr {$sum / [llength $pins]}]]
 }
 
-# Create a clock buffer at a place and drive a new net from it
+# Create a clock buffer at a place and drive a new net from it. The net takes its own
+# name, because Verilog readers refuse a net and an instance of one name.
 proc branch_buffer {master name x y} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block "${name}_net"]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   [$inst findITerm VDD] connect [$block findNet VDD]

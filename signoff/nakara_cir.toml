@@ -154,3 +154,31 @@ sources.VSS = [
   ["TopMetal1", 1157.2, 1620.0], ["TopMetal1", 1232.8, 1620.0], ["TopMetal1", 1308.4, 1620.0], ["TopMetal1", 1384.0, 1620.0], ["TopMetal1", 1459.6, 1620.0],
   ["TopMetal1", 1535.2, 1620.0], ["TopMetal1", 1610.8, 1620.0],
 ]
+
+# ring handshake levels, each through a two-flop cir_sync
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.acknowledge", "u_config.need", "u_ring.load_refused", "u_ring.request"]
+reason = "the four-phase request and acknowledge, the clk side's refetch request and the sticky load-refused flag are levels that change once per transfer"
+
+# the hold register, copied only after the synchronized request
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hold"]
+to = ["u_config.active"]
+reason = "the hold register never changes while a request is pending, and the clk side copies it only once the request has passed u_config.u_request_sync"
+
+# asynchronous assertion, release through cir_reset_sync
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.meta", "u_reset_sync.release_n"]
+modes = ["func"]
+reason = "rst_n is an outside pin; its release is synchronized to clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.meta", "u_ring_reset_sync.release_n"]
+modes = ["func"]
+reason = "ring_rst_n is an outside pin; its release is synchronized to ring_clk"

@@ -1,0 +1,72 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at the slow corner in func mode
+with 5% OCV and 0.24 ns setup uncertainty. Placed figures use ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC count
+     - Cell area (um2)
+   * - 01 sizing, ``LAG_ROWS`` = 4
+     - before ``dd4456a``
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 705,978
+   * - 01 sizing, ``LAG_ROWS`` = 2
+     - ``dd4456a``
+     - synthesis
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 594,710
+   * - 02 first placement
+     - ``dd4456a``
+     - global route, no repair
+     - +0.061 placed, -0.71 routed
+     - 0.000 placed
+     - -0.481 (ideal clocks)
+     - 0
+     - not run
+     - not read
+   * - 02 after the first RTL fixes
+     - ``d5ddfed`` working tree
+     - global route, no repair
+     - -0.054 placed, -1.33 routed
+     - -0.082 placed
+     - -0.484 (ideal clocks)
+     - not read
+     - not run
+     - 764,340
+   * - 03 clock tree (scratch)
+     - ``d5ddfed``
+     - clock tree and repair
+     - -0.565
+     - -14.634
+     - +0.093 fast
+     - not run
+     - not run
+     - 875,894
+   * - 03 global route
+     - ``d8f2862``
+     - global route and repair
+     - -0.136
+     - -0.374
+     - +0.016 fast
+     - 0
+     - not run
+     - 880,271
