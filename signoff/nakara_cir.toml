@@ -19,6 +19,19 @@ sdc = ["constraints/nakara_cir.sdc"]
 name = "shift"
 sdc = ["constraints/nakara_cir.sdc"]
 
+# scan ports in func, where the chains carry functional flop outputs; chain 8 is on ring_clk
+[[timing.port]]
+name = ["scan_in[8]", "scan_out[8]"]
+modes = ["func"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.6]
+output_ns = [0.0, 3.5]
+
 # scan muxes and chain wiring come from the flow
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
