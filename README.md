@@ -8,16 +8,19 @@ at 142.6 MHz, about 40,000 cells plus eight two-port 256x32 SRAMs.
 
 ![Placed layout, run 02](doc/layout_small.png)
 
-The design is **not signed off**. The RTL, the testbench and the flow through placement are complete and
-run in CI. The clock tree, routing, GDS, hand-off views and the full sign-off run are the open work.
+The design is **not signed off**. The RTL, the testbench, the constraints and the flow through placement
+are complete and run in CI. Scan chains, the clock tree with its early bank clock and global routing are
+done (run 03); detailed routing, the GDS, the hand-off views and the full sign-off run are open.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, slow corner, 5% OCV, 0.24 ns uncertainty | 7.011 ns, WNS >= 0 | WNS -0.054 ns placed, ideal clocks | run 02, RTL after `d5ddfed` |
-| Hold at the fast corner | >= 0 | not measured (no clock tree yet) | |
-| Four path groups (SRAM to unpermute, unpermute to port, fold, correlator) | each >= 0 | +0.106, +1.423, +1.227, -0.054 ns placed | run 02 |
+| Main clock, slow corner, 5% OCV, 0.24 ns uncertainty | 7.011 ns, WNS >= 0 | WNS -0.136 ns, TNS -0.374 ns after global route | run 03, `d8f2862` |
+| Hold at the fast corner | >= 0 | +0.016 ns after global route | run 03, `d8f2862` |
+| Four path groups (SRAM to unpermute, unpermute to port, fold, correlator) | each >= 0 | +1.763, +0.431, +0.338, -0.136 ns after global route | run 03, `d8f2862` |
+| Placed timing (ideal clocks) | within 5% of the period | WNS -0.054 ns | run 02 |
+| Global-route overflow | none | 0 (26.5% of resources) | run 03, `d8f2862` |
 | Sweep of 1,016 lags | <= 14,262 cycles | 8,212 cycles | bench `workload`, `d8f2862` |
 | Fold rate | >= 998.4 MS/s | 998.43 MS/s | bench `workload`, `d8f2862` |
 | Result latency | <= 5 cycles | 5 cycles, every state | bench, `d8f2862` |
@@ -25,7 +28,7 @@ run in CI. The clock tree, routing, GDS, hand-off views and the full sign-off ru
 | Outline | 1.25:1 less a 22% x 28% north-east keep-out | 2101.92 x 1682.10 um, keep-out 462.72 x 472.50 um | run 03 floorplan, `d8f2862` |
 | Size | about 33,000 cells (limit 66,000) | 39,860 cells (LAG_ROWS = 2) | run 03 synthesis, `d8f2862` |
 | Static IR drop | < 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS, antennas | clean | not run on a GDS; 0 antenna violations after global route | run 03 |
 
 ## Using the repository
 
@@ -34,7 +37,7 @@ The project needs the installed `signoff` command (the project's sign-off), Open
 with NumPy.
 
 The test command is `make ci` (CI runs it as `.ci/run`). It runs the model self-test, the four-state reset
-simulation in Icarus, `signoff run signoff/nakara_cir.toml --only lock,design,bench,mutants`, the flow
+simulation in Icarus, `signoff run signoff/nakara_cir.toml --only lock,design,bench,coverage,mutants`, the flow
 through placement with its checks (`make flow-ci`: unconstrained endpoints, constraints that match nothing,
 illegal macros, unconnected supplies, and the own floorplan and scan check), and `signoff run --early` on the
 placed database. It takes about 20 minutes.
@@ -49,6 +52,10 @@ placed database. It takes about 20 minutes.
 | `make flow-synth`, `flow-floorplan`, `flow-place` | flow stages, saving each stage's database in `build/flow` |
 | `make flow-report` | placed timing, path groups, utilization and picture |
 | `make check-floorplan` | own check of the floorplan and scan targets |
+| `make flow-cts`, `flow-grt`, `flow-route`, `flow-final` | later flow stages, each from the saved database of the stage before |
+| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC, pin order |
+| `make own-checks` | scan shift simulation, clock report, pin order and routed path groups |
+| `make signoff` | the whole rebuild to GDS, `signoff run signoff/nakara_cir.toml` and the own checks (hours) |
 
 ## Layout of the repository
 
@@ -66,5 +73,13 @@ placed database. It takes about 20 minutes.
 
 ## Open items
 
-- Clock tree, routing, GDS and the full sign-off run have not been completed.
+Every open sign-off item stands in `signoff/pending` with its last figure. In short:
+
+- Detailed routing, the GDS, the hand-off views and the full sign-off run have not been completed, so
+  timing with extracted parasitics, IR drop, DRC, LVS and the final-netlist checks are open.
+- Setup misses by 0.136 ns after global route on the lag rows' first-step flag (run 03).
+- The scan shift simulation, the clock report, the LEF pin-order check and the routed path groups are
+  written but need the final database.
 - The planned size was corrected from 33,000 to about 40,000 cells (run 01).
+- Four mutant survivors are clock-gate enables that only change power; a fifth inverts the configuration
+  acknowledge's release and was not shown to change any port. No better test was written for it yet.
