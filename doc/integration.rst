@@ -222,7 +222,97 @@ The chain lengths are listed below.
 Results
 -------
 
-The figures below come from the final database with extracted parasitics, in ``func`` mode.
+The figures below were measured on the globally routed database (``5_1_grt.odb``) with parasitics
+estimated from the placement, in ``func`` mode. They have not yet been repeated on the final database with
+extracted parasitics, which ``make own-checks`` does.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - 0 to 6
+     - ``clk``
+     - 704
+   * - 7
+     - ``clk``
+     - 703
+   * - 8
+     - ``ring_clk``
+     - 559
+
+.. list-table:: Clock arrival after the clock edge at the pin, in ns
+   :header-rows: 1
+
+   * - Sinks
+     - Corner
+     - Mean
+     - Earliest
+     - Latest
+   * - Registers on ``clk`` port paths (368)
+     - slow
+     - 3.523
+     - 3.326
+     - 3.763
+   * - Registers on ``clk`` port paths (368)
+     - fast
+     - 1.795
+     - 1.464
+     - 1.943
+   * - Registers on ``ring_clk`` port paths (7)
+     - slow
+     - 1.595
+     - 1.572
+     - 1.657
+   * - Registers on ``ring_clk`` port paths (7)
+     - fast
+     - 0.713
+     - 0.671
+     - 0.781
+   * - SRAM clock pins (16)
+     - slow
+     - 2.111
+     - 2.035
+     - 2.190
+   * - SRAM clock pins (16)
+     - fast
+     - 1.174
+     - 1.107
+     - 1.242
+
+The SRAM clock leads the mean port register by 1.41 ns at the slow corner and 0.62 ns at the fast corner.
+At the fast corner three result-port registers (``res_valid``, ``read_taken`` and one peak stage register)
+arrive 0.305 to 0.331 ns before the mean, just outside 300 ps.
+
+.. list-table:: Worst slack of the four path groups, in ns
+   :header-rows: 1
+
+   * - Group
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - SRAM to unpermute
+     - 1.650
+     - 3.199
+     - 4.923
+     - 0.974
+   * - Unpermute to port
+     - 0.604
+     - 1.235
+     - 3.915
+     - 0.184
+   * - Fold
+     - 0.317
+     - 0.273
+     - 1.581
+     - 0.101
+   * - Correlator
+     - 0.404
+     - 0.108
+     - 1.482
+     - 0.032
 
 Checking the block
 ------------------

@@ -51,12 +51,13 @@ switch $step {
 
     # Extract once with the kit's nominal rules, then scale the capacitance to the slow
     # (max RC) and fast (min RC) corners. The kit ships nominal rules only, and its other
-    # rule sets lie about 12% either side.
+    # rule sets lie about 12% either side. Each adjust_rc scales the extracted values, not
+    # the last adjusted ones.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
     adjust_rc -cc_factor 1.12 -gndc_factor 1.12
     write_spef $views/${design}_slow.spef
-    adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+    adjust_rc -cc_factor 0.88 -gndc_factor 0.88
     write_spef $views/${design}_fast.spef
 
     # Stop on an empty extraction, which RCX only warns about

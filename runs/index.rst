@@ -70,3 +70,12 @@ with 5% OCV and 0.24 ns setup uncertainty. Placed figures use ideal clocks.
      - 0
      - not run
      - 880,271
+   * - 04 detailed route
+     - ``d8f2862``, nets renamed later
+     - detailed route and antenna repair
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 after five passes
+     - not read
