@@ -10,7 +10,9 @@ at 142.6 MHz, about 40,000 cells plus eight two-port 256x32 SRAMs.
 
 The design is **not signed off**. The RTL, the testbench, the constraints and the flow through placement
 are complete and run in CI. Scan chains, the clock tree with its early bank clock and global routing are
-done (run 03); detailed routing, the GDS, the hand-off views and the full sign-off run are open.
+done (run 03), and detailed routing reached zero violations (run 04) on a database from just before a net
+renaming that sign-off's netlist readers need. The GDS, the hand-off views and the full sign-off run are
+open.
 
 ## Targets and results
 
@@ -28,7 +30,8 @@ done (run 03); detailed routing, the GDS, the hand-off views and the full sign-o
 | Outline | 1.25:1 less a 22% x 28% north-east keep-out | 2101.92 x 1682.10 um, keep-out 462.72 x 472.50 um | run 03 floorplan, `d8f2862` |
 | Size | about 33,000 cells (limit 66,000) | 39,860 cells (LAG_ROWS = 2) | run 03 synthesis, `d8f2862` |
 | Static IR drop | < 3% per rail | not measured | |
-| DRC, LVS, antennas | clean | not run on a GDS; 0 antenna violations after global route | run 03 |
+| Detailed route | no violations | 0 after five passes, 12 antenna diodes | run 04 |
+| DRC, LVS, antennas | clean | not run on a GDS | |
 
 ## Using the repository
 
@@ -75,8 +78,9 @@ placed database. It takes about 20 minutes.
 
 Every open sign-off item stands in `signoff/pending` with its last figure. In short:
 
-- Detailed routing, the GDS, the hand-off views and the full sign-off run have not been completed, so
-  timing with extracted parasitics, IR drop, DRC, LVS and the final-netlist checks are open.
+- The final database and GDS of the committed scripts, the hand-off views and the full sign-off run have
+  not been made, so timing with extracted parasitics, IR drop, DRC, LVS and the final-netlist checks are
+  open. Run 04 routed to zero violations on a database from before the net renaming.
 - Setup misses by 0.136 ns after global route on the lag rows' first-step flag (run 03).
 - The scan shift simulation, the clock report, the LEF pin-order check and the routed path groups are
   written but need the final database.
