@@ -37,4 +37,32 @@ The router converged in five passes and 37 minutes::
 No signal uses Metal1, TopMetal1 or TopMetal2. The antenna repair after detailed routing added 12 diodes
 and routed again.
 
-Not checked in this run: timing with extracted parasitics, fill, the GDS, DRC, LVS, IR drop and the views.
+The flow then filled the rows and wrote the final database and a GDS (``make flow-final``). Its own
+report, with the flow's extracted parasitics (``6_final.spef``, not sign-off's extraction), shows that
+routing lost what global routing had won::
+
+    setup WNS                 -2.026 ns
+    setup TNS                -61.200 ns
+    hold WNS slow             -0.270 ns
+    hold WNS fast             -0.198 ns
+    sram_to_unpermute          2.183 ns
+    unpermute_to_port         -1.690 ns  g_bank[4].read_word[13] -> u_result_port.res_data[141]
+    fold                      -0.652 ns  g_bank[5].read_word[20] -> u_fold_path.g_bank[5].u_bank.folded[30]
+    correlator                -2.026 ns  g_bank[4].read_word[13] -> u_correlator.capture_word[13]
+
+The worst paths start at the read-data registers of the far banks. The register drives 0.353 pF with a
+2.2 ns slew, and the placement-stage buffers after it drive long routed wires with 1.8 ns slews::
+
+    g_bank[4].read_word[13]$_DFF_P_/Q (sg13g2_sdfrbpq_1)   2   0.353   2.214   1.799   5.428
+    place15799/X (sg13g2_buf_4)                           2   0.523   0.793   1.062   6.498
+    place15798/X (sg13g2_buf_2)                           3   0.577   1.805   1.293   7.814
+
+The read data of every bank crosses the die to the central unpermute and on to the east edge, and the
+picture shows those buses as the dense Metal3 bands on both sides of the center bar. No repair ran after
+detailed routing, so the slew and capacitance of these nets were never fixed on real wires. The next step
+is a scripted repair on the routed database (repair_design for slew and capacitance, then repair_timing,
+with incremental routing), started from a fresh run of the committed scripts.
+
+.. image:: 04_final.png
+
+Not checked in this run: sign-off's own extraction and timing, DRC, LVS, IR drop and the views.

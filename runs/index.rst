@@ -70,12 +70,12 @@ with 5% OCV and 0.24 ns setup uncertainty. Placed figures use ideal clocks.
      - 0
      - not run
      - 880,271
-   * - 04 detailed route
+   * - 04 detailed route and finish
      - ``d8f2862``, nets renamed later
-     - detailed route and antenna repair
-     - not timed
-     - not timed
-     - not timed
+     - final database and GDS (flow's extraction)
+     - -2.026
+     - -61.200
+     - -0.198 fast
      - 0
      - 0 after five passes
-     - not read
+     - 2,320,765 with fill

@@ -31,6 +31,7 @@ open.
 | Size | about 33,000 cells (limit 66,000) | 39,860 cells (LAG_ROWS = 2) | run 03 synthesis, `d8f2862` |
 | Static IR drop | < 3% per rail | not measured | |
 | Detailed route | no violations | 0 after five passes, 12 antenna diodes | run 04 |
+| Routed timing (flow's extraction, not sign-off's) | WNS >= 0 | setup -2.026 ns, hold -0.198 ns fast; far banks' read data, no repair after routing yet | run 04 |
 | DRC, LVS, antennas | clean | not run on a GDS | |
 
 ## Using the repository
@@ -81,7 +82,8 @@ Every open sign-off item stands in `signoff/pending` with its last figure. In sh
 - The final database and GDS of the committed scripts, the hand-off views and the full sign-off run have
   not been made, so timing with extracted parasitics, IR drop, DRC, LVS and the final-netlist checks are
   open. Run 04 routed to zero violations on a database from before the net renaming.
-- Setup misses by 0.136 ns after global route on the lag rows' first-step flag (run 03).
+- Setup missed by 0.136 ns after global route (run 03) and by 2.026 ns after detailed routing with the
+  flow's extraction (run 04), on the far banks' read data. A repair on the routed database is the next step.
 - The scan shift simulation, the clock report, the LEF pin-order check and the routed path groups are
   written but need the final database.
 - The planned size was corrected from 33,000 to about 40,000 cells (run 01).
