@@ -222,9 +222,9 @@ The chain lengths are listed below.
 Results
 -------
 
-The figures below were measured on the globally routed database (``5_1_grt.odb``) with parasitics
-estimated from the placement, in ``func`` mode. They have not yet been repeated on the final database with
-extracted parasitics, which ``make own-checks`` does.
+The figures below were measured on the final database (``6_final.odb``) with the extracted parasitics of
+the views, in ``func`` mode. The block is not signed off with them, because the own checks still fail as
+described below the tables.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -252,38 +252,38 @@ extracted parasitics, which ``make own-checks`` does.
      - Latest
    * - Registers on ``clk`` port paths (368)
      - slow
-     - 3.523
-     - 3.326
-     - 3.763
+     - 2.169
+     - 1.929
+     - 2.780
    * - Registers on ``clk`` port paths (368)
      - fast
-     - 1.795
-     - 1.464
-     - 1.943
+     - 0.948
+     - 0.842
+     - 1.221
    * - Registers on ``ring_clk`` port paths (7)
      - slow
-     - 1.595
-     - 1.572
-     - 1.657
-   * - Registers on ``ring_clk`` port paths (7)
-     - fast
-     - 0.713
-     - 0.671
-     - 0.781
-   * - SRAM clock pins (16)
-     - slow
-     - 2.111
-     - 2.035
-     - 2.190
-   * - SRAM clock pins (16)
-     - fast
-     - 1.174
-     - 1.107
      - 1.242
+     - 1.176
+     - 1.328
+   * - Registers on ``ring_clk`` port paths (7)
+     - fast
+     - 0.540
+     - 0.509
+     - 0.581
+   * - SRAM clock pins (16)
+     - slow
+     - 0.722
+     - 0.722
+     - 0.722
+   * - SRAM clock pins (16)
+     - fast
+     - 0.309
+     - 0.309
+     - 0.309
 
-The SRAM clock leads the mean port register by 1.41 ns at the slow corner and 0.62 ns at the fast corner.
-At the fast corner three result-port registers (``res_valid``, ``read_taken`` and one peak stage register)
-arrive 0.305 to 0.331 ns before the mean, just outside 300 ps.
+The SRAM clock leads the mean port register by 1.447 ns at the slow corner and 0.638 ns at the fast
+corner. At the slow corner 28 port registers (``u_control.frame_offset`` and ``u_peak.stage_index`` among
+them) arrive up to 0.611 ns after the mean, outside the 300 ps that the own clock report allows.
 
 .. list-table:: Worst slack of the four path groups, in ns
    :header-rows: 1
@@ -294,25 +294,29 @@ arrive 0.305 to 0.331 ns before the mean, just outside 300 ps.
      - Setup, fast
      - Hold, fast
    * - SRAM to unpermute
-     - 1.650
-     - 3.199
-     - 4.923
-     - 0.974
+     - 2.143
+     - 3.118
+     - 5.180
+     - 0.961
    * - Unpermute to port
-     - 0.604
-     - 1.235
-     - 3.915
-     - 0.184
+     - 2.085
+     - 0.836
+     - 4.784
+     - 0.324
    * - Fold
-     - 0.317
-     - 0.273
-     - 1.581
-     - 0.101
+     - 0.671
+     - -0.222
+     - 2.271
+     - -0.141
    * - Correlator
-     - 0.404
-     - 0.108
-     - 1.482
-     - 0.032
+     - 1.246
+     - -0.442
+     - 2.771
+     - -0.243
+
+Setup holds in every group. Hold fails in the fold group (``bank_sample`` to ``staged_sample``) and in the
+correlator group (``symbol_count`` to the scan input of ``step_valid``). The flow's own SPEF gives the same
+-0.442 ns on the correlator path, so the misses belong to the layout and not to the extraction.
 
 Checking the block
 ------------------

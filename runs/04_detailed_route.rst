@@ -57,6 +57,14 @@ The worst paths start at the read-data registers of the far banks. The register 
     place15799/X (sg13g2_buf_4)                           2   0.523   0.793   1.062   6.498
     place15798/X (sg13g2_buf_2)                           3   0.577   1.805   1.293   7.814
 
+A second reading of the same database by ``scripts/final_report.tcl``, with the views' own extraction
+(nominal rules scaled by 1.12 and 0.88) and one corner per session, disagrees on setup: it finds setup met
+in all four groups at both corners (slow: SRAM to unpermute +2.143, unpermute to port +2.085, fold +0.671,
+correlator +1.246 ns) and hold missed in two (fold -0.222 ns slow and -0.141 ns fast, correlator -0.442 ns
+slow and -0.243 ns fast). Its clock arrivals also differ from the flow's report. The two readings were not
+reconciled in this run, and sign-off's own timing, which extracts afresh and times one corner a session,
+has not been run, so neither figure is a sign-off figure.
+
 The read data of every bank crosses the die to the central unpermute and on to the east edge, and the
 picture shows those buses as the dense Metal3 bands on both sides of the center bar. No repair ran after
 detailed routing, so the slew and capacitance of these nets were never fixed on real wires. The next step

@@ -31,7 +31,7 @@ open.
 | Size | about 33,000 cells (limit 66,000) | 39,860 cells (LAG_ROWS = 2) | run 03 synthesis, `d8f2862` |
 | Static IR drop | < 3% per rail | not measured | |
 | Detailed route | no violations | 0 after five passes, 12 antenna diodes | run 04 |
-| Routed timing (flow's extraction, not sign-off's) | WNS >= 0 | setup -2.026 ns, hold -0.198 ns fast; far banks' read data, no repair after routing yet | run 04 |
+| Routed timing, not sign-off's | WNS >= 0, hold >= 0 | two readings disagree: the flow's report gives setup -2.026 ns; the own path-group report gives setup met and hold -0.442 ns slow, -0.243 ns fast | run 04 |
 | DRC, LVS, antennas | clean | not run on a GDS | |
 
 ## Using the repository
