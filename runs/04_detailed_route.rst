@@ -65,6 +65,11 @@ slow and -0.243 ns fast). Its clock arrivals also differ from the flow's report.
 reconciled in this run, and sign-off's own timing, which extracts afresh and times one corner a session,
 has not been run, so neither figure is a sign-off figure.
 
+One cause is the scan stitching: some chain hops cross the macro bar, so the wire from a read-data
+register's output to the next flop's scan input loads the functional net (0.353 pF on ``read_word[13]``
+above). Ordering the chains so that no hop crosses the bar, or buffering the long hops at the flop, is
+the fix to try first.
+
 The read data of every bank crosses the die to the central unpermute and on to the east edge, and the
 picture shows those buses as the dense Metal3 bands on both sides of the center bar. No repair ran after
 detailed routing, so the slew and capacitance of these nets were never fixed on real wires. The next step
