@@ -11,8 +11,8 @@ at 142.6 MHz, about 40,000 cells plus eight two-port 256x32 SRAMs.
 The design is **not signed off**. The RTL, the testbench, the constraints and the flow through placement
 are complete and run in CI. Scan chains, the clock tree with its early bank clock and global routing are
 done (run 03), and detailed routing reached zero violations (run 04) on a database from just before a net
-renaming that sign-off's netlist readers need. The GDS, the hand-off views and the full sign-off run are
-open.
+renaming that sign-off's netlist readers need. That run's GDS and hand-off views were written and its own
+checks run, but sign-off itself has not been run on a routed database of the committed scripts.
 
 ## Targets and results
 
