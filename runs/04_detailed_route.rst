@@ -61,9 +61,19 @@ A second reading of the same database by ``scripts/final_report.tcl``, with the 
 (nominal rules scaled by 1.12 and 0.88) and one corner per session, disagrees on setup: it finds setup met
 in all four groups at both corners (slow: SRAM to unpermute +2.143, unpermute to port +2.085, fold +0.671,
 correlator +1.246 ns) and hold missed in two (fold -0.222 ns slow and -0.141 ns fast, correlator -0.442 ns
-slow and -0.243 ns fast). Its clock arrivals also differ from the flow's report. The two readings were not
-reconciled in this run, and sign-off's own timing, which extracts afresh and times one corner a session,
-has not been run, so neither figure is a sign-off figure.
+slow and -0.243 ns fast). Its clock arrivals also differ from the flow's report. Sign-off's own timing group (``signoff run --only timing``,
+which extracts afresh and times one corner a session) then settled it on the side of the flow's report::
+
+    slack setup/func/slow_1p08V_125C  -2.6993 ns, g_bank[4].read_word[13]$_DFF_P_/Q to u_correlator.capture_word[13]$_DFF_P_/D; 290 of 12835 endpoints miss
+    slack hold/func/slow_1p08V_125C   -0.25591 ns, u_correlator.g_row[0].u_row.sum_i[138]$_DFF_P_/Q to rotation_access[0]$_DFF_P_/SCD
+    slack hold/func/fast_1p32V_m40C   -0.14475 ns
+    slack output_hold/func/fast_1p32V_m40C  -0.042951 ns, u_result_port.res_data[178]
+    clocks port_skew/func/slow_1p08V_125C/clk  0.77065 ns (at most 0.5)
+    electrical slew 190 pins over, capacitance 136 pins over (slow)
+    parasitics 1862 of 51419 loaded nets have no or partial parasitics: _89020__share963 ...
+
+The sdc, constrained and exceptions checks passed. The nets without parasitics are the shared tie nets that
+carry their cell's name, which commit ``43d0db0`` renames.
 
 One cause is the scan stitching: some chain hops cross the macro bar, so the wire from a read-data
 register's output to the next flop's scan input loads the functional net (0.353 pF on ``read_word[13]``

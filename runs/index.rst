@@ -72,10 +72,10 @@ with 5% OCV and 0.24 ns setup uncertainty. Placed figures use ideal clocks.
      - 880,271
    * - 04 detailed route and finish
      - ``d8f2862``, nets renamed later
-     - final database and GDS (flow's extraction)
-     - -2.026
-     - -61.200
-     - -0.198 fast
+     - final database and GDS; sign-off timing
+     - -2.699 (sign-off)
+     - -158.1 (sign-off)
+     - -0.256 slow, -0.145 fast (sign-off)
      - 0
      - 0 after five passes
      - 2,320,765 with fill

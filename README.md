@@ -12,7 +12,8 @@ The design is **not signed off**. The RTL, the testbench, the constraints and th
 are complete and run in CI. Scan chains, the clock tree with its early bank clock and global routing are
 done (run 03), and detailed routing reached zero violations (run 04) on a database from just before a net
 renaming that sign-off's netlist readers need. That run's GDS and hand-off views were written and its own
-checks run, but sign-off itself has not been run on a routed database of the committed scripts.
+checks run, and sign-off's timing group fails on it (table below); no routed database of the committed
+scripts exists yet.
 
 ## Targets and results
 
@@ -31,7 +32,7 @@ checks run, but sign-off itself has not been run on a routed database of the com
 | Size | about 33,000 cells (limit 66,000) | 39,860 cells (LAG_ROWS = 2) | run 03 synthesis, `d8f2862` |
 | Static IR drop | < 3% per rail | not measured | |
 | Detailed route | no violations | 0 after five passes, 12 antenna diodes | run 04 |
-| Routed timing, not sign-off's | WNS >= 0, hold >= 0 | two readings disagree: the flow's report gives setup -2.026 ns; the own path-group report gives setup met and hold -0.442 ns slow, -0.243 ns fast | run 04 |
+| Routed timing, `signoff run --only timing` | WNS >= 0, hold >= 0 | setup -2.699 ns slow (290 endpoints), hold -0.256 ns slow and -0.145 ns fast, 190 slew and 136 capacitance violations, port skew 0.77 ns | run 04 (database before the net renaming) |
 | DRC, LVS, antennas | clean | not run on a GDS | |
 
 ## Using the repository
