@@ -219,6 +219,7 @@ module nakara_cir_tb;
   bit ring_valid_flag;
   load_outcome_t load_expected;
   int load_config_expected;
+  int loads_taken;
 
   // Messages
 
@@ -705,6 +706,7 @@ module nakara_cir_tb;
   // Ring domain: shadow chain and ring_out
 
   task automatic ring_load_taken();
+    loads_taken++;
     case (load_expected)
       LOAD_ACCEPT: begin
         if (chain_config < 0 || chain_config != load_config_expected) begin
@@ -1242,8 +1244,10 @@ module nakara_cir_tb;
   endtask
 
   task automatic run_ring();
+    logic [255:0] word;
     int outcome;
     int previous;
+    int loads_before;
     int delays [12] = '{500, 4000, 8000, 12000, 16000, 19000, 25000, 30000, 50000, 90000, 130000, 170000};
 
     pattern = PATTERN_SEVEN;
@@ -1253,6 +1257,33 @@ module nakara_cir_tb;
     start(0);
     run_cycles(20);
     load_config(0);
+
+    // load every 24 edges, again 4 edges later (refused) and 8 edges later (accepted)
+    // A transfer that ends late shows only at some clk phases. Each try moves the clk phase by
+    // 0.51 ns, so the 16 tries cover a whole clk period.
+    loads_before = loads_taken;
+    for (int step = 0; step < 16; step++) begin
+      ring_push(RING_LOAD, int'(LOAD_ACCEPT));
+      ring_push(RING_IDLE, 3);
+      ring_push(RING_LOAD, int'(LOAD_REFUSE));
+      ring_push(RING_IDLE, 3);
+      ring_push(RING_LOAD, int'(LOAD_ACCEPT));
+      ring_push(RING_IDLE, 15);
+    end
+
+    // read the load-refused flag after each third load
+    for (int step = 1; step <= 16; step++) begin
+      while (loads_taken < loads_before + 3 * step) begin
+        cycle();
+      end
+      run_cycles(SETTLE_FLAG);
+      read_status(word);
+      if (word[162] !== 1'b0) begin
+        fail("load 8 ring_clk edges after an accepted load was refused");
+      end
+    end
+    wait_ring();
+    note("loads 8 ring_clk edges after an accepted load taken at 16 clock phases");
 
     // load in accumulate, then a second load while the first is pending
     ring_push(RING_SHIFT, 1);
@@ -1486,6 +1517,7 @@ module nakara_cir_tb;
     first_beat_edge = 0;
     load_expected = LOAD_ACCEPT;
     load_config_expected = -1;
+    loads_taken = 0;
     shadow = '0;
     ring_edges = 0;
     for (int slot = 0; slot < 8; slot++) begin
