@@ -7,8 +7,9 @@ endif
 
 VIEWS = $(FLOW_PROJECT)/build/views
 OWN_REPORTS = $(FLOW_PROJECT)/build/own_checks
-FINAL_ODB = $(FLOW_RESULTS)/6_final.odb
-FINAL_GDS = $(FLOW_RESULTS)/6_final.gds
+# The final database is the one that the repair on the routed wires finished (flow-eco)
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+FINAL_GDS = $(ECO_RESULTS)/6_final.gds
 SIGNOFF_CONFIG = signoff/nakara_cir.toml
 HANDOFF_THREADS = 4
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
@@ -18,7 +19,7 @@ VIEW_FILES = nakara_cir.gds nakara_cir.lef nakara_cir.v nakara_cir_slow.spef nak
 ABSTRACT_DONE = $(VIEWS)/work/abstract.done
 SPEF_ENV = SLOW_SPEF=$(VIEWS)/nakara_cir_slow.spef FAST_SPEF=$(VIEWS)/nakara_cir_fast.spef
 
-.PHONY: views own-checks signoff-full scan-shift clock-report pin-order final-report
+.PHONY: views own-checks signoff-full scan-shift clock-report pin-order final-report keepout-gds
 
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 
@@ -70,9 +71,17 @@ final-report: $(ABSTRACT_DONE)
 	. $(FLOW_ENV) && DESIGN_ODB=$(FINAL_ODB) $(SPEF_ENV) FINAL_REPORT=$(OWN_REPORTS)/final_report.rpt \
 	  $(HANDOFF_OPENROAD) $(FLOW_PROJECT)/scripts/final_report.tcl
 
+# Keep-out corner of the final GDS
+keepout-gds: $(FINAL_GDS) $(FINAL_ODB) $(FLOW_ENV)
+	mkdir -p $(OWN_REPORTS)
+	rm -f $(OWN_REPORTS)/keepout_box.txt
+	. $(FLOW_ENV) && FINAL_ODB=$(FINAL_ODB) KEEPOUT_BOX=$(OWN_REPORTS)/keepout_box.txt \
+	  $(HANDOFF_OPENROAD) $(FLOW_PROJECT)/scripts/keepout_box.tcl
+	"$${PYTHON_EXE:?is not set}" $(FLOW_PROJECT)/scripts/check_keepout_gds.py $(FINAL_GDS) $(OWN_REPORTS)/keepout_box.txt
+
 # Run every own check, and fail at the end if any failed. The result latency is measured
 # by the testbench, which sign-off runs.
-OWN_CHECKS = scan-shift clock-report pin-order final-report check-floorplan
+OWN_CHECKS = scan-shift clock-report pin-order final-report check-floorplan keepout-gds
 
 own-checks: views
 	@failed=""; \
@@ -87,7 +96,7 @@ own-checks: views
 
 # Build to GDS, then run sign-off and the own checks
 signoff-full:
-	$(HANDOFF_MAKE) flow-place flow-cts flow-grt flow-route flow-final views
+	$(HANDOFF_MAKE) flow-place flow-cts flow-grt flow-route flow-eco views
 	@cd $(FLOW_PROJECT) && status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(HANDOFF_MAKE) own-checks || status=1; \

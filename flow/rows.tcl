@@ -8,8 +8,10 @@ set keepout [keepout_box $block]
 set halo $::env(CIR_MACRO_HALO)
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-# End the rows at the keep-out, which cut_rows does not see. A row's rail straddles its
-# top edge, so the row right below the keep-out is cut too.
+# End the rows one site short of the keep-out, which cut_rows does not see. A row's rail
+# straddles its top edge, so the row right below the keep-out is cut too. The site left
+# free keeps the cells' N-well and pSD, which reach 0.24 um past their outline, out of
+# the corner.
 set trimmed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -20,7 +22,7 @@ foreach row [$block getRows] {
   set origin [$row getOrigin]
   set name [$row getName]
   set orient [$row getOrient]
-  set sites [expr {([$keepout xMin] - [lindex $origin 0]) / [$row getSpacing]}]
+  set sites [expr {([$keepout xMin] - [lindex $origin 0]) / [$row getSpacing] - 1}]
   odb::dbRow_destroy $row
   if {$sites > 0} {
     odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
