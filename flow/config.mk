@@ -96,6 +96,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # floorplan, so the flow skips its placement without pins and the hook after it would
 # see no locations.
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_chains.tcl
+# Buffer every chain hop longer than this (um) at the flop that drives it
+export CIR_SCAN_HOP = 60
 
 # Clock tree
 # The banks leave the tree before it is built and join an early branch after it. Their
@@ -110,7 +112,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CIR_SRAM_CLOCK_LEAD = 1.2
 
 # Repair
+# Keep the hold margin at 0.05 ns. At 0.1 ns the hold repair after global routing stalled
+# for ten minutes without progress.
 export HOLD_SLACK_MARGIN = 0.05
+# Repair slew and capacitance to 80% of their limits. Run 04, repaired to the limits on
+# estimated wires, had 190 slew and 136 capacitance violations on its routed wires.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export SETUP_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 
@@ -121,6 +129,11 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # Detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# Repair on the routed database (flow/eco_repair.tcl). One round extracts the routed
+# wires, repairs slew, capacitance, setup and hold, and routes the changed nets again.
+export CIR_ECO_ROUNDS = 1
+export CIR_ECO_HOLD_MARGIN = 0.03
 
 # Fill without decap cells, which break Metal1 spacing here
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

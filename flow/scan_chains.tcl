@@ -90,10 +90,38 @@ proc units {insts} {
   return $result
 }
 
-# Order flops in a U, up the western half of their span and down the eastern half, in
-# columns of about 40 um. A chain then starts and ends at the south edge, where the scan
-# pins are.
-proc u_order {insts} {
+# Find the macro bar across the middle of the core: the banks that touch neither the
+# core's south nor its north edge. Chains cross it as seldom as they can.
+set bar_low ""
+set bar_high ""
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(CIR_SRAM)} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMin] > [$::scan_core yMin] && [$box yMax] < [$::scan_core yMax]} {
+    if {$bar_low eq "" || [$box yMin] < $bar_low} {
+      set bar_low [$box yMin]
+    }
+    if {$bar_high eq "" || [$box yMax] > $bar_high} {
+      set bar_high [$box yMax]
+    }
+  }
+}
+if {$bar_low eq ""} {
+  error "scan_chains: no bank stands in the middle of the core"
+}
+set ::scan_bar_middle [expr {($bar_low + $bar_high) / 2}]
+puts [format "scan_chains: macro bar from y %.2f to %.2f um" \
+  [expr {double($bar_low) / $::scan_dbu}] [expr {double($bar_high) / $::scan_dbu}]]
+
+# Order flops in columns of about 40 um, each column in the opposite direction to the one
+# before, starting upwards. With 'odd' the count of columns is odd, so that the order ends
+# at the top of its span; 'westward' starts in the east.
+proc serpentine {insts parity direction} {
+  if {[llength $insts] == 0} {
+    return {}
+  }
   set xs {}
   foreach inst $insts {
     lappend xs [lindex [$inst getLocation] 0]
@@ -101,24 +129,50 @@ proc u_order {insts} {
   set xs [lsort -integer $xs]
   set west [lindex $xs 0]
   set span [expr {[lindex $xs end] - $west + 1}]
-  set columns [expr {2 * max(1, round(double($span) / $::scan_dbu / 80.0))}]
+  set columns [expr {max(1, round(double($span) / $::scan_dbu / 40.0))}]
+  if {$parity eq "odd" && $columns % 2 == 0} {
+    incr columns
+  }
   set bins [dict create]
   foreach inst $insts {
     lassign [$inst getLocation] x y
     set column [expr {min($columns - 1, int(double($x - $west) * $columns / $span))}]
+    if {$direction eq "westward"} {
+      set column [expr {$columns - 1 - $column}]
+    }
     dict lappend bins $column [list $inst $y]
   }
   set order {}
+  set upward 1
   for {set column 0} {$column < $columns} {incr column} {
     if {![dict exists $bins $column]} {
       continue
     }
-    set direction [expr {$column % 2 == 0 ? "-increasing" : "-decreasing"}]
-    foreach item [lsort -integer $direction -index 1 [dict get $bins $column]] {
+    set sort [expr {$upward ? "-increasing" : "-decreasing"}]
+    foreach item [lsort -integer $sort -index 1 [dict get $bins $column]] {
       lappend order [lindex $item 0]
     }
+    set upward [expr {!$upward}]
   }
-  return [units $order]
+  return $order
+}
+
+# Order a stripe's flops so that the chain crosses the macro bar once on the way up: the
+# half south of the bar's middle west to east, ending at the bar, then the northern half
+# east to west, starting at the bar. The chain starts and ends at the south edge, where
+# the scan pins are, so its last hop runs back south and gets a buffer like every long hop.
+proc band_order {insts} {
+  set south {}
+  set north {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    if {$y < $::scan_bar_middle} {
+      lappend south $inst
+    } else {
+      lappend north $inst
+    }
+  }
+  return [units [concat [serpentine $south odd eastward] [serpentine $north any westward]]]
 }
 
 # Cut the main clock's flops into eight stripes of equal count from west to east
@@ -141,12 +195,12 @@ foreach item [lsort -integer -index 1 $by_x] {
 }
 lappend stripes $stripe
 
-# Order each stripe in its own U, and put every ring_clk flop on chain 8
+# Order each stripe by bands, and put every ring_clk flop on chain 8
 lappend stripes [dict get $domains ring_clk]
 set chains {}
 foreach stripe $stripes {
   set flops {}
-  foreach unit [u_order $stripe] {
+  foreach unit [band_order $stripe] {
     lappend flops {*}$unit
   }
   lappend chains $flops
@@ -164,13 +218,41 @@ foreach term [[[$block findBTerm res_valid] getNet] getITerms] {
 proc place_at_pin {inst bterm} {
   set core $::scan_core
   set master [$inst getMaster]
-  lassign [$bterm getFirstPinLocation] x y
+  lassign [$bterm getFirstPinLocation] found x y
+  if {!$found} {
+    error "scan_chains: [$bterm getName] has no pin"
+  }
   set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
   set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm VDD] connect [$::scan_block findNet VDD]
   [$inst findITerm VSS] connect [$::scan_block findNet VSS]
+}
+
+# Manhattan distance in um between two locations
+proc hop_length {from to} {
+  return [expr {double(abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])) / $::scan_dbu}]
+}
+
+# Insert a hop buffer on the given net at the given location, and return its output net.
+# It is not set dont_touch: hold repair then fails to buffer the nets that it loads
+# (RSZ-3009).
+set ::scan_hop_limit $::env(CIR_SCAN_HOP)
+set ::scan_hop_master [[ord::get_db] findMaster sg13g2_buf_2]
+set ::scan_hops 0
+proc hop_buffer {net location chain} {
+  set name "scan_hop_buffer${chain}_$::scan_hops"
+  set buffer [odb::dbInst_create $::scan_block $::scan_hop_master $name]
+  set hop_net [odb::dbNet_create $::scan_block "${name}_net"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $hop_net
+  [$buffer findITerm VDD] connect [$::scan_block findNet VDD]
+  [$buffer findITerm VSS] connect [$::scan_block findNet VSS]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  incr ::scan_hops
+  return $hop_net
 }
 
 # Stitch each chain from a buffer at scan_in to a buffer at scan_out. The scan_out ports
@@ -193,17 +275,23 @@ for {set chain 0} {$chain < 9} {incr chain} {
   [$in_buffer findITerm X] connect $previous
   place_at_pin $in_buffer $in_port
 
-  # Chain the flops
+  # Chain the flops. A hop longer than CIR_SCAN_HOP starts with a buffer beside the flop
+  # that drives it, so that its wire does not load that flop's functional net.
   set length 0.0
   set last [$in_buffer getLocation]
+  set from_flop 0
   foreach flop $flops {
+    set here [$flop getLocation]
+    if {$from_flop && [hop_length $last $here] > $::scan_hop_limit} {
+      set previous [hop_buffer $previous $last $chain]
+    }
     set scan_input [$flop findITerm SCD]
     $scan_input disconnect
     $scan_input connect $previous
     set previous [[$flop findITerm Q] getNet]
-    set here [$flop getLocation]
-    set length [expr {$length + double(abs([lindex $here 0] - [lindex $last 0]) + abs([lindex $here 1] - [lindex $last 1])) / $::scan_dbu}]
+    set length [expr {$length + [hop_length $last $here]}]
     set last $here
+    set from_flop 1
   }
 
   # Buffer scan_out
@@ -216,11 +304,14 @@ for {set chain 0} {$chain < 9} {incr chain} {
   set out_net [odb::dbNet_create $block [$out_port getName]]
   $out_port connect $out_net
   set out_buffer [odb::dbInst_create $block $output_buffer "scan_out_buffer$chain"]
-  [$out_buffer findITerm A] connect $previous
-  [$out_buffer findITerm X] connect $out_net
   place_at_pin $out_buffer $out_port
   set here [$out_buffer getLocation]
-  set length [expr {$length + double(abs([lindex $here 0] - [lindex $last 0]) + abs([lindex $here 1] - [lindex $last 1])) / $::scan_dbu}]
+  if {[hop_length $last $here] > $::scan_hop_limit} {
+    set previous [hop_buffer $previous $last $chain]
+  }
+  [$out_buffer findITerm A] connect $previous
+  [$out_buffer findITerm X] connect $out_net
+  set length [expr {$length + [hop_length $last $here]}]
 
   # Write the chain
   puts $report ""
@@ -235,6 +326,7 @@ for {set chain 0} {$chain < 9} {incr chain} {
 }
 close $report
 puts [format "scan_chains: %.0f um of chain wire, as Manhattan distance between cells" $total]
+puts [format "scan_chains: %d hop buffers on hops over %s um" $::scan_hops $::scan_hop_limit]
 
 # Check that every scan flop left its own output
 set open 0
