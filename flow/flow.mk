@@ -13,7 +13,7 @@ FLOW_SETTINGS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR MIN_ROUTING_L
   CIR_PIN_ORDER CIR_SDC_FILE CIR_SRAM
 FLOW_ENV = $(FLOW_WORK)/settings.sh
 
-.PHONY: flow-synth flow-floorplan flow-place flow-report flow-ci check-floorplan flow-cts flow-grt flow-route flow-final
+.PHONY: flow-synth flow-floorplan flow-place flow-report flow-ci check-floorplan flow-cts flow-grt flow-route flow-final flow-eco
 
 flow-synth:
 	$(ORFS) synth
@@ -45,7 +45,8 @@ flow-ci: flow-place $(FLOW_ENV)
 	$(MAKE) --no-print-directory -f $(FLOW_PROJECT)/flow/flow.mk check-floorplan
 
 # Later stages, each from the database that the stage before saved
-STAGE_REPORT = . $(FLOW_ENV) && STAGE_NAME=$(1) STAGE_ODB=$(FLOW_RESULTS)/$(2) STAGE_PARASITICS=$(3) \
+STAGE_REPORT = $(call STAGE_REPORT_IN,$(1),$(FLOW_RESULTS),$(2),$(3))
+STAGE_REPORT_IN = . $(FLOW_ENV) && STAGE_NAME=$(1) STAGE_ODB=$(2)/$(3) STAGE_PARASITICS=$(4) \
   FLOW_REPORT=$(FLOW_WORK)/$(1)_timing.rpt FLOW_PICTURE=$(FLOW_WORK)/nakara_cir_$(1).png QT_QPA_PLATFORM=offscreen \
   openroad -no_init -no_splash -threads $(FLOW_CORES) -exit $(FLOW_PROJECT)/flow/report_stage.tcl
 
@@ -63,3 +64,19 @@ flow-route:
 flow-final: $(FLOW_ENV)
 	$(ORFS) do-finish do-gds
 	$(call STAGE_REPORT,final,6_final.odb,$(FLOW_RESULTS)/6_final.spef)
+
+# Repair on the extracted routed database, in a variant of its own, then fill and finish
+# there. The base variant keeps the routed database that the repair started from.
+ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/nakara_cir/eco
+ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/nakara_cir
+ECO = $(ORFS) FLOW_VARIANT=eco
+
+flow-eco:
+	rm -rf $(ECO_RESULTS) $(ECO_OBJECTS)/eco
+	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS)/eco
+	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
+	cp -r $(ECO_OBJECTS)/base/. $(ECO_OBJECTS)/eco/
+	$(ECO) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco
+	touch $(ECO_RESULTS)/5_2_route.odb
+	$(ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
+	$(call STAGE_REPORT_IN,eco,$(ECO_RESULTS),6_final.odb,$(ECO_RESULTS)/6_final.spef)

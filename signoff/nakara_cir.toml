@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/nakara_cir/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/nakara_cir/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/nakara_cir/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/nakara_cir/eco/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/nakara_cir/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
