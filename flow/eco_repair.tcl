@@ -110,6 +110,24 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     incr changed
   }
+
+  # Take the wires off every net on a bank pin or a port too. Read back from the database,
+  # their off-grid pin jogs stop the router (DRT-1010, non-orthogonal wire).
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set edge [expr {[llength [$net getBTerms]] > 0}]
+    foreach term [$net getITerms] {
+      if {[[[$term getInst] getMaster] isBlock]} {
+        set edge 1
+      }
+    }
+    if {$edge} {
+      odb::dbWire_destroy [$net getWire]
+      incr changed
+    }
+  }
   set added [expr {[llength [$block getInsts]] - [dict size $before_insts]}]
   puts $report "round $round: $added cells added, $changed nets rerouted"
   puts "eco_repair: round $round, $added cells added, $changed nets rerouted"

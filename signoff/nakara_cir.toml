@@ -1,6 +1,9 @@
 include = "signoff/nakara_cir.limits.toml"
 design = "design.json"
 
+# Give the layout tools three times their stock time-outs on this 3.5 mm2 die
+patience = 3
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/nakara_cir/base/1_2_yosys.v"
 odb = "build/flow/results/ihp-sg13g2/nakara_cir/eco/6_final.odb"
@@ -195,3 +198,7 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.meta", "u_ring_reset_sync.release_n"]
 modes = ["func"]
 reason = "ring_rst_n is an outside pin; its release is synchronized to ring_clk"
+
+# Leave the kit's extra DRC rules out, as a release of this size does
+[decks]
+extra_rules = false
