@@ -5,7 +5,9 @@ set ::scan_dbu [$::scan_block getDbUnitsPerMicron]
 set ::scan_core [$::scan_block getCoreArea]
 set block $::scan_block
 
-# Trace a clock pin back through buffers and clock gates to its port
+# Trace a clock pin back through buffers and clock gates to its port, and note the flops
+# behind a gate
+set ::scan_gated [dict create]
 proc clock_root {iterm} {
   set net [$iterm getNet]
   while {$net ne "NULL"} {
@@ -25,6 +27,7 @@ proc clock_root {iterm} {
     }
     set master [[$driver getMaster] getName]
     if {[string match *lgcp* $master]} {
+      dict set ::scan_gated [$iterm getInst] 1
       set net [[$driver findITerm CLK] getNet]
     } elseif {[string match sg13g2_buf* $master]} {
       set net [[$driver findITerm A] getNet]
@@ -195,16 +198,91 @@ foreach item [lsort -integer -index 1 $by_x] {
 }
 lappend stripes $stripe
 
-# Order each stripe by bands, and put every ring_clk flop on chain 8
-lappend stripes [dict get $domains ring_clk]
+# Move the outermost ungated flops outside any synchronizer to the two ends of a chain.
+# The end flops are on port paths through scan_in and scan_out in every mode, and the
+# tree's gated branches arrive up to 0.6 ns away from the mean port register there.
+proc ungated_ends {flops} {
+  set paired [concat [dict keys $::scan_pairs] [dict values $::scan_pairs]]
+  set free {}
+  for {set index 0} {$index < [llength $flops]} {incr index} {
+    set flop [lindex $flops $index]
+    if {![dict exists $::scan_gated $flop] && $flop ni $paired} {
+      lappend free $index
+    }
+  }
+  if {[llength $free] < 2} {
+    puts "scan_chains: fewer than two ungated flops in a chain, its ends stay as ordered"
+    return $flops
+  }
+  set head [lindex $flops [lindex $free 0]]
+  set tail [lindex $flops [lindex $free end]]
+  set flops [lreplace $flops [lindex $free end] [lindex $free end]]
+  set flops [lreplace $flops [lindex $free 0] [lindex $free 0]]
+  return [concat [list $head] $flops [list $tail]]
+}
+
+# Return whether a flop may end a chain: ungated and outside any synchronizer
+proc free_end {flop} {
+  return [expr {![dict exists $::scan_gated $flop] && ![dict exists $::scan_pairs $flop] \
+    && $flop ni [dict values $::scan_pairs]}]
+}
+
+# Order each stripe by bands with ungated flops at the ends, and put every ring_clk flop
+# on chain 8
 set chains {}
 foreach stripe $stripes {
   set flops {}
   foreach unit [band_order $stripe] {
     lappend flops {*}$unit
   }
-  lappend chains $flops
+  lappend chains [ungated_ends $flops]
 }
+
+# The western stripes hold almost no ungated flops. Give each gated end the nearest
+# ungated flop from inside another chain.
+for {set chain 0} {$chain < 8} {incr chain} {
+  foreach side {0 end} {
+    set end [lindex $chains $chain $side]
+    if {[free_end $end]} {
+      continue
+    }
+    lassign [$end getLocation] x y
+    set best {}
+    for {set donor 0} {$donor < 8} {incr donor} {
+      set flops [lindex $chains $donor]
+      for {set index 1} {$index < [llength $flops] - 1} {incr index} {
+        set flop [lindex $flops $index]
+        if {![free_end $flop]} {
+          continue
+        }
+        lassign [$flop getLocation] fx fy
+        set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $donor $index $flop]
+        }
+      }
+    }
+    if {$best eq ""} {
+      puts "scan_chains: no ungated flop left for an end of chain $chain"
+      continue
+    }
+    lassign $best distance donor index flop
+    lset chains $donor [lreplace [lindex $chains $donor] $index $index]
+    if {$side eq "end"} {
+      lset chains $chain [concat [lindex $chains $chain] [list $flop]]
+    } else {
+      lset chains $chain [concat [list $flop] [lindex $chains $chain]]
+    }
+    puts [format "scan_chains: chain %d takes %s from chain %d for its %s flop, %.0f um away" $chain \
+      [string map {\\ {}} [$flop getName]] $donor [expr {$side eq "end" ? "last" : "first"}] \
+      [expr {double($distance) / $::scan_dbu}]]
+  }
+}
+set flops {}
+foreach unit [band_order [dict get $domains ring_clk]] {
+  lappend flops {*}$unit
+}
+lappend chains $flops
 
 # Find the port buffers that the flow uses
 set input_buffer [[[lindex [[[$block findBTerm sfd_sync] getNet] getITerms] 0] getInst] getMaster]
