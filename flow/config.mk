@@ -130,9 +130,8 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # Detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
-# Repair on the routed database (flow/eco_repair.tcl). One round extracts the routed
-# wires, repairs slew, capacitance, setup and hold, and routes the changed nets again.
-export CIR_ECO_ROUNDS = 1
+# Repair on the routed database (flow/eco_repair.tcl), with the routed wires extracted,
+# then route the changed nets again
 export CIR_ECO_HOLD_MARGIN = 0.03
 
 # Fill without decap cells, which break Metal1 spacing here

@@ -68,15 +68,21 @@ flow-final: $(FLOW_ENV)
 # Repair on the extracted routed database, in a variant of its own, then fill and finish
 # there. The base variant keeps the routed database that the repair started from.
 ECO_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/nakara_cir/eco
+ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/nakara_cir/eco
 ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/nakara_cir
 ECO = $(ORFS) FLOW_VARIANT=eco
+ECO_EXTRACT = $(ECO) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_extract.tcl
 
 flow-eco:
-	rm -rf $(ECO_RESULTS) $(ECO_OBJECTS)/eco
-	mkdir -p $(ECO_RESULTS) $(ECO_OBJECTS)/eco
+	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_OBJECTS)/eco
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_OBJECTS)/eco
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
 	cp -r $(ECO_OBJECTS)/base/. $(ECO_OBJECTS)/eco/
+	CIR_ECO_INPUT=5_2_route.odb CIR_ECO_SPEF=5_2_eco_before.spef CIR_ECO_LABEL="before repair" \
+	  $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_extract
 	$(ECO) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco
+	CIR_ECO_INPUT=5_2_route.odb CIR_ECO_SPEF=5_2_eco_after.spef CIR_ECO_LABEL="after repair" \
+	  $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_check
 	touch $(ECO_RESULTS)/5_2_route.odb
 	$(ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	$(call STAGE_REPORT_IN,eco,$(ECO_RESULTS),6_final.odb,$(ECO_RESULTS)/6_final.spef)
