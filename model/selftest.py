@@ -387,10 +387,11 @@ def full_length_frame():
     rng = np.random.default_rng(9)
     beats = rng.integers(-8, 8, size=(512 * 127 + 1, 8, 2))
     cfg = model.Config(code=random_code(rng), length=1023, kp_shift=6, ki_shift=10, result_shift=4)
-    begin = time.perf_counter()
+    # Time the model's own work: wall time also counts whatever else the machine runs
+    begin = time.process_time()
     result = model.frame(beats, 1023, cfg, None)
-    elapsed = time.perf_counter() - begin
-    print(f"    512 symbols and a sweep in {elapsed:.2f} s")
+    elapsed = time.process_time() - begin
+    print(f"    512 symbols and a sweep in {elapsed:.2f} s of CPU time")
     expect(result["symbols_folded"] == 512, "length 1023 clamps to 512")
     expect(result["fold"].completing_beats[-1] == 512 * 127, "last completing beat")
     expect(len(result["words"]) == 127 and result["memory"].shape == (8, 256), "frame outputs")
