@@ -13,7 +13,11 @@ set block [ord::get_db_block]
 set ::eco_report [open $::env(REPORTS_DIR)/5_2_eco.rpt a]
 source [file join [file dirname [info script]] eco_summary.tcl]
 
+# Estimate every net from the placement first, then read the extracted wires over it.
+# The repair then estimates the nets that it makes or changes, where it otherwise sees no
+# wire at all (EST-0027) and drives long new wires with the smallest buffer.
 set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 read_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
 summary "read back for repair"
 

@@ -4,10 +4,14 @@ design = "design.json"
 # Give the layout tools three times their stock time-outs on this 3.5 mm2 die
 patience = 3
 
+# The flow's work folder, under build/
+[vars]
+work = "flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/nakara_cir/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/nakara_cir/eco/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/nakara_cir/eco/6_final.gds"
+synth = "build/$work/results/ihp-sg13g2/nakara_cir/base/1_2_yosys.v"
+odb = "build/$work/results/ihp-sg13g2/nakara_cir/eco/6_final.odb"
+gds = "build/$work/results/ihp-sg13g2/nakara_cir/eco/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
