@@ -18,7 +18,15 @@ source [file join [file dirname [info script]] eco_summary.tcl]
 # wire at all (EST-0027) and drives long new wires with the smallest buffer.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
+
+# A second round reads sign-off's own parasitics, one file a corner, which see more
+# resistance and capacitance at the slow corner than the flow's extraction
+if {[info exists ::env(CIR_ECO_SPEF_DIR)] && $::env(CIR_ECO_SPEF_DIR) ne ""} {
+  read_spef -corner slow $::env(CIR_ECO_SPEF_DIR)/slow_1p08V_125C.spef
+  read_spef -corner fast $::env(CIR_ECO_SPEF_DIR)/fast_1p32V_m40C.spef
+} else {
+  read_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
+}
 summary "read back for repair"
 
 set before_pins [net_pins]

@@ -4,14 +4,16 @@ design = "design.json"
 # Give the layout tools three times their stock time-outs on this 3.5 mm2 die
 patience = 3
 
-# The flow's work folder, under build/
+# The flow's work folder under build/, and the variant that holds the final database.
+# The flow times the first repair's database with -D variant=eco, for the second repair.
 [vars]
 work = "flow"
+variant = "eco2"
 
 [files]
 synth = "build/$work/results/ihp-sg13g2/nakara_cir/base/1_2_yosys.v"
-odb = "build/$work/results/ihp-sg13g2/nakara_cir/eco/6_final.odb"
-gds = "build/$work/results/ihp-sg13g2/nakara_cir/eco/6_final.gds"
+odb = "build/$work/results/ihp-sg13g2/nakara_cir/$variant/6_final.odb"
+gds = "build/$work/results/ihp-sg13g2/nakara_cir/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
