@@ -222,9 +222,8 @@ The chain lengths are listed below.
 Results
 -------
 
-The figures below were measured on the final database (``6_final.odb``) with the extracted parasitics of
-the views, in ``func`` mode. The block is not signed off with them, because the own checks still fail as
-described below the tables.
+The figures below come from sign-off's run on the delivered database (run 06 in runs/), in ``func`` mode.
+The block is not signed off with them: the open items are listed in ``signoff/pending``.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -232,7 +231,13 @@ described below the tables.
    * - Chains
      - Clock
      - Flops per chain
-   * - 0 to 6
+   * - 0 to 2
+     - ``clk``
+     - 706
+   * - 3
+     - ``clk``
+     - 698
+   * - 4 to 6
      - ``clk``
      - 704
    * - 7
@@ -242,81 +247,30 @@ described below the tables.
      - ``ring_clk``
      - 559
 
-.. list-table:: Clock arrival after the clock edge at the pin, in ns
+.. list-table:: Timing by corner, in ns
    :header-rows: 1
 
-   * - Sinks
-     - Corner
-     - Mean
-     - Earliest
-     - Latest
-   * - Registers on ``clk`` port paths (368)
-     - slow
-     - 2.169
-     - 1.929
-     - 2.780
-   * - Registers on ``clk`` port paths (368)
-     - fast
-     - 0.948
-     - 0.842
-     - 1.221
-   * - Registers on ``ring_clk`` port paths (7)
-     - slow
-     - 1.242
-     - 1.176
-     - 1.328
-   * - Registers on ``ring_clk`` port paths (7)
-     - fast
-     - 0.540
-     - 0.509
-     - 0.581
-   * - SRAM clock pins (16)
-     - slow
-     - 0.722
-     - 0.722
-     - 0.722
-   * - SRAM clock pins (16)
-     - fast
-     - 0.309
-     - 0.309
-     - 0.309
+   * - Corner
+     - Setup WNS
+     - Hold WNS
+   * - slow, 1.08 V, 125 C
+     - -0.382
+     - +0.109
+   * - typical, 1.20 V, 25 C
+     - +1.363
+     - +0.089
+   * - fast, 1.32 V, -40 C
+     - +2.008
+     - +0.024
 
-The SRAM clock leads the mean port register by 1.447 ns at the slow corner and 0.638 ns at the fast
-corner. At the slow corner 28 port registers (``u_control.frame_offset`` and ``u_peak.stage_index`` among
-them) arrive up to 0.611 ns after the mean, outside the 300 ps that the own clock report allows.
+The mean clock latency of the registers on ``clk`` is 3.709 ns at the slow corner, and the registers on
+port paths lie within 0.244 ns of it. Port budgets count from that mean arrival, so your chip-level
+timing should use it as the block's clock insertion delay. The banks are clocked from an early branch about
+1.9 ns ahead of the mean register, which covers their 1.03 ns input hold.
 
-.. list-table:: Worst slack of the four path groups, in ns
-   :header-rows: 1
-
-   * - Group
-     - Setup, slow
-     - Hold, slow
-     - Setup, fast
-     - Hold, fast
-   * - SRAM to unpermute
-     - 2.143
-     - 3.118
-     - 5.180
-     - 0.961
-   * - Unpermute to port
-     - 2.085
-     - 0.836
-     - 4.784
-     - 0.324
-   * - Fold
-     - 0.671
-     - -0.222
-     - 2.271
-     - -0.141
-   * - Correlator
-     - 1.246
-     - -0.442
-     - 2.771
-     - -0.243
-
-Setup holds in every group. Hold fails in the fold group (``bank_sample`` to ``staged_sample``) and in the
-correlator group (``symbol_count`` to the scan input of ``step_valid``). The flow's own SPEF gives the same
--0.442 ns on the correlator path, so the misses belong to the layout and not to the extraction.
+The project's own clock report and path-group script read the views' SPEF and disagree with sign-off: they
+place all 16 bank clock pins at one arrival and find hold misses that sign-off does not. Use sign-off's
+figures above until that is resolved.
 
 Checking the block
 ------------------
@@ -340,5 +294,7 @@ Checking the block
      - Worst setup and hold slack of the four path groups at both corners
    * - ``scripts/check_floorplan.tcl``
      - Utilization outside the keep-out, keep-out, pins, macros, scan flops and supply layers
+   * - ``scripts/check_keepout_gds.py``
+     - No shape of any layer of the final GDS inside the keep-out
 
 ``make signoff-full`` builds the block to GDS, runs sign-off and then the own checks.

@@ -536,8 +536,30 @@ The figures below come from the synthesis and floorplan of commit ``d8f2862`` (r
      - 223.94 um
    * - Utilization outside the keep-out (own check)
      - 46.0%
-   * - Sign-off ``utilisation_pct``
-     - not yet measured (needs the routed database)
+   * - Sign-off ``utilisation_pct`` of the routed block (run 06)
+     - 47.6%
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the state of commit ``d8f2862``, the last commit that changed ``rtl/``. The frozen RTL
+synthesizes to 39,860 cells and 633,097 um2 of logic, or 722,946 um2 with scan flops, beside 770,133 um2 of
+macros. At 46% utilization that gives the outline below, which is the one delivered.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die, width x height
+     - 2101.92 x 1682.10 um
+   * - Core, width x height
+     - 2082.72 x 1659.42 um
+   * - Keep-out, width x height
+     - 462.72 x 472.50 um, from (1639.20, 1209.60) um to the north-east corner
+
+After the freeze, an RTL change needs a reason from a report, a review or a failing test, and the outline
+is derived again from the new synthesis.
 
 Power grid
 ----------

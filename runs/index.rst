@@ -1,7 +1,8 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Timing is at the slow corner in func mode
+Each run that decided something has a record beside this table. ``signoff.csv`` holds the figures of the
+delivered database as ``signoff run signoff/nakara_cir.toml --record`` wrote them in run 06. Timing is at the slow corner in func mode
 with 5% OCV and 0.24 ns setup uncertainty. Placed figures use ideal clocks.
 
 .. list-table::
@@ -79,3 +80,30 @@ with 5% OCV and 0.24 ns setup uncertainty. Placed figures use ideal clocks.
      - 0
      - 0 after five passes
      - 2,320,765 with fill
+   * - 05 first full pass
+     - ``d8f2862``, scripts of ``95b889e`` and ``b04f1c6``
+     - final database and GDS; full sign-off
+     - -2.145 (sign-off)
+     - -70.68 (sign-off)
+     - -0.097 fast (sign-off)
+     - 0
+     - 0
+     - 880,784
+   * - 06 full pass, first repair
+     - ``d8f2862``, scripts of ``79ac0fd``
+     - final database and GDS; full sign-off
+     - -0.488 (sign-off)
+     - -10.42 (sign-off)
+     - +0.003 fast (sign-off)
+     - 0
+     - 0
+     - 875,711
+   * - 06 second repair, delivered
+     - ``d8f2862``, scripts of ``e842ea0``
+     - final database and GDS; full sign-off, SIGNOFF OPEN
+     - -0.382 (sign-off)
+     - -2.611 (sign-off)
+     - +0.024 fast (sign-off)
+     - 0
+     - 0
+     - 876,270
