@@ -78,3 +78,8 @@ max = 14262
 [[goal]]
 figure = "bench_fold_msps"
 min = 998.4
+
+# outline fixed at RTL freeze: 2101.92 x 1682.10 um, from 46% utilization of the core less the keep-out
+[[goal]]
+figure = "die_area_um2"
+max = 3535700
