@@ -18,7 +18,7 @@ foreach corner $::env(CORNERS) {
 }
 read_db $::env(PLACED_ODB)
 read_sdc $::env(CIR_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] set_rc.tcl]
 set block [ord::get_db_block]
 
 # Find unconstrained endpoints and other timing setup faults

@@ -49,6 +49,14 @@ export SLOW_LIB_FILES = $(LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_DIR
 export FAST_LIB_FILES = $(LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_DIR)/lib/$(SRAM_NAME)_fast_1p32V_m55C.lib
 export LIB_FILES = $(SLOW_LIB_FILES)
 
+# Parasitics
+# Estimates and extractions take the technology LEF's cut resistance (20 ohm on Via1 to
+# Via4, where the platform sets 2) and sign-off's corner factors for resistance and
+# capacitance: its slow corner takes the nominal extraction's capacitance times 1.12 and
+# its fast corner times 0.88.
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/set_rc.tcl
+export CIR_RC_SCALE = slow {1 1.12} fast {1 0.88}
+
 # Synthesis
 # Use ABC's area script, which also maps for delay and gives faster logic on this kit
 # than the speed script. Its buffers are removed at the floorplan and left out of every

@@ -4,12 +4,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(CIR_ECO_INPUT) 5_1_grt.sdc
 set ::eco_report [open $::env(REPORTS_DIR)/5_2_eco.rpt a]
 source [file join [file dirname [info script]] eco_summary.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 # Extract the routed wires and time with them at every corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/$::env(CIR_ECO_SPEF)
-read_spef $::env(RESULTS_DIR)/$::env(CIR_ECO_SPEF)
+cir_read_spef [cir_extract $::env(RESULTS_DIR)/$::env(CIR_ECO_SPEF)]
 set_propagated_clock [all_clocks]
 summary $::env(CIR_ECO_LABEL)
 close $::eco_report

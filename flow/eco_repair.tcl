@@ -13,19 +13,14 @@ set block [ord::get_db_block]
 set ::eco_report [open $::env(REPORTS_DIR)/5_2_eco.rpt a]
 source [file join [file dirname [info script]] eco_summary.tcl]
 
-# Estimate every net from the placement first, then read the extracted wires over it.
-# The repair then estimates the nets that it makes or changes, where it otherwise sees no
+# Estimate every net from the placement first, then read each corner's extracted wires over
+# it. The repair then estimates the nets that it makes or changes, where it otherwise sees no
 # wire at all (EST-0027) and drives long new wires with the smallest buffer.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# A second round reads sign-off's own parasitics, one file a corner, which see more
-# resistance and capacitance at the slow corner than the flow's extraction
-if {[info exists ::env(CIR_ECO_SPEF_DIR)] && $::env(CIR_ECO_SPEF_DIR) ne ""} {
-  read_spef -corner slow $::env(CIR_ECO_SPEF_DIR)/slow_1p08V_125C.spef
-  read_spef -corner fast $::env(CIR_ECO_SPEF_DIR)/fast_1p32V_m40C.spef
-} else {
-  read_spef $::env(RESULTS_DIR)/5_2_eco_before.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_before_$corner.spef
 }
 summary "read back for repair"
 
@@ -91,8 +86,9 @@ puts "eco_repair: $added cells added, $changed nets rerouted"
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
 
-# Repair antennas on the new wires
-for {set pass 0} {$pass < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [repair_antennas]} {incr pass} {
+# Repair antennas on the new wires, routing again only while the check finds any
+for {set pass 0} {$pass < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas] > 0} {incr pass} {
+  repair_antennas
   detailed_route -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -verbose 1
 }
 close $::eco_report

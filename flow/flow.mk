@@ -10,10 +10,10 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # Settings that the own scripts read, as the flow resolves them
 FLOW_SETTINGS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-  CIR_PIN_ORDER CIR_SDC_FILE CIR_SRAM
+  CIR_PIN_ORDER CIR_SDC_FILE CIR_SRAM RCX_RULES TECH_LEF CIR_RC_SCALE
 FLOW_ENV = $(FLOW_WORK)/settings.sh
 
-.PHONY: flow-synth flow-floorplan flow-place flow-report flow-ci check-floorplan flow-cts flow-grt flow-route flow-final flow-eco flow-eco2
+.PHONY: flow-synth flow-floorplan flow-place flow-report flow-ci check-floorplan flow-cts flow-grt flow-route flow-final flow-eco
 
 flow-synth:
 	$(ORFS) synth
@@ -63,7 +63,7 @@ flow-route:
 
 flow-final: $(FLOW_ENV)
 	$(ORFS) do-finish do-gds
-	$(call STAGE_REPORT,final,6_final.odb,$(FLOW_RESULTS)/6_final.spef)
+	$(call STAGE_REPORT,final,6_final.odb,extracted)
 
 # Repair on the extracted routed database, in a variant of its own, then fill and finish
 # there. The base variant keeps the routed database that the repair started from.
@@ -78,32 +78,11 @@ flow-eco:
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_OBJECTS)/eco
 	cp $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt.sdc $(ECO_RESULTS)/
 	cp -r $(ECO_OBJECTS)/base/. $(ECO_OBJECTS)/eco/
-	CIR_ECO_INPUT=5_2_route.odb CIR_ECO_SPEF=5_2_eco_before.spef CIR_ECO_LABEL="before repair" \
+	CIR_ECO_INPUT=5_2_route.odb CIR_ECO_SPEF=5_2_eco_before CIR_ECO_LABEL="before repair" \
 	  $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_extract
 	$(ECO) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco
-	CIR_ECO_INPUT=5_2_route.odb CIR_ECO_SPEF=5_2_eco_after.spef CIR_ECO_LABEL="after repair" \
+	CIR_ECO_INPUT=5_2_route.odb CIR_ECO_SPEF=5_2_eco_after CIR_ECO_LABEL="after repair" \
 	  $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_check
 	touch $(ECO_RESULTS)/5_2_route.odb
 	$(ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
-	$(call STAGE_REPORT_IN,eco,$(ECO_RESULTS),6_final.odb,$(ECO_RESULTS)/6_final.spef)
-
-# Repair a second time from the first repair's routed database, with the parasitics that
-# sign-off extracted from its final database (ECO2_SPEF_DIR), in the variant 'eco2'
-ECO2_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/nakara_cir/eco2
-ECO2_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/nakara_cir/eco2
-ECO2 = $(ORFS) FLOW_VARIANT=eco2
-ECO2_SPEF_DIR = $(FLOW_PROJECT)/build/signoff/eco/parasitics
-
-flow-eco2:
-	test -f $(ECO2_SPEF_DIR)/slow_1p08V_125C.spef
-	rm -rf $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO_OBJECTS)/eco2
-	mkdir -p $(ECO2_RESULTS) $(ECO2_REPORTS) $(ECO_OBJECTS)/eco2
-	cp $(ECO_RESULTS)/5_2_route.odb $(ECO_RESULTS)/5_1_grt.odb $(ECO_RESULTS)/5_1_grt.sdc $(ECO2_RESULTS)/
-	cp -r $(ECO_OBJECTS)/eco/. $(ECO_OBJECTS)/eco2/
-	CIR_ECO_SPEF_DIR=$(ECO2_SPEF_DIR) $(ECO2) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco
-	CIR_ECO_INPUT=5_2_route.odb CIR_ECO_SPEF=5_2_eco_after.spef CIR_ECO_LABEL="after the second repair" \
-	  $(ECO2) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_eco_check
-	touch $(ECO2_RESULTS)/5_2_route.odb
-	$(ECO2) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
-	$(call STAGE_REPORT_IN,eco2,$(ECO2_RESULTS),6_final.odb,$(ECO2_RESULTS)/6_final.spef)
-
+	$(call STAGE_REPORT_IN,eco,$(ECO_RESULTS),6_final.odb,extracted)

@@ -7,9 +7,9 @@ endif
 
 VIEWS = $(FLOW_PROJECT)/build/views
 OWN_REPORTS = $(FLOW_PROJECT)/build/own_checks
-# The final database is the one that the second repair finished (flow-eco2)
-FINAL_ODB = $(ECO2_RESULTS)/6_final.odb
-FINAL_GDS = $(ECO2_RESULTS)/6_final.gds
+# The final database is the one that the repair on the routed wires finished (flow-eco)
+FINAL_ODB = $(ECO_RESULTS)/6_final.odb
+FINAL_GDS = $(ECO_RESULTS)/6_final.gds
 SIGNOFF_CONFIG = signoff/nakara_cir.toml
 HANDOFF_THREADS = 4
 HANDOFF_OPENROAD = openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
@@ -96,11 +96,7 @@ own-checks: views
 
 # Build to GDS, then run sign-off and the own checks
 signoff-full:
-	$(HANDOFF_MAKE) flow-place flow-cts flow-grt flow-route flow-eco
-	# Time the first repair's database for its parasitics. Its verdict is not the block's,
-	# and flow-eco2 stops if the parasitics are missing.
-	cd $(FLOW_PROJECT) && (signoff run $(SIGNOFF_CONFIG) --only timing -D variant=eco --out build/signoff/eco || true)
-	$(HANDOFF_MAKE) flow-eco2 views
+	$(HANDOFF_MAKE) flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco views
 	@cd $(FLOW_PROJECT) && status=0; \
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(HANDOFF_MAKE) own-checks || status=1; \

@@ -21,6 +21,103 @@ set_propagated_clock [all_clocks]
 # gates near the root or across to the ring flops.
 set_false_path -setup -from [get_ports {scan_en scan_mode}]
 
+# Buffer masters of the tree
+set ::post_cts_buffers {}
+foreach lib_cell [get_lib_cells -quiet {*/sg13g2_buf_* */sg13g2_dlygate*}] {
+  lappend ::post_cts_buffers [get_property $lib_cell name]
+}
+set ::post_cts_buffers [lsort -unique $::post_cts_buffers]
+if {![llength $::post_cts_buffers]} {
+  error "post_cts: no buffer masters found in the libraries"
+}
+
+# Split every clock net that crosses a macro row. The tree builder puts branch points
+# inside the center bar, and legalizing moves them to one edge, from which they drive
+# sinks on the far side over a long detour (419 ps of clock-pin slew at the typical
+# corner in run 06). A copy of the driver, fed from the driver's input, drives the far
+# sinks from their own side. Where the input net has no room for another load under the
+# fanout limit of 8, the copy hangs behind the driver instead.
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+set split_nets 0
+set split_sinks 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq "NULL" || [lsearch -exact $::post_cts_buffers [[[$driver getInst] getMaster] getName]] < 0} {
+    continue
+  }
+  lassign [$driver getAvgXY] - dx dy
+  set far {}
+  foreach term [$net getITerms] {
+    if {$term eq $driver} {
+      continue
+    }
+    lassign [$term getAvgXY] - sx sy
+    foreach box $macro_boxes {
+      if {[$box yMin] >= min($dy, $sy) && [$box yMax] <= max($dy, $sy)
+          && [$box xMin] < max($dx, $sx) && [$box xMax] > min($dx, $sx)} {
+        lappend far $term
+        break
+      }
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set source [$driver getInst]
+  set input NULL
+  foreach term [$source getITerms] {
+    if {[$term isInputSignal]} {
+      set input [$term getNet]
+    }
+  }
+  set loads 0
+  foreach term [$input getITerms] {
+    incr loads [$term isInputSignal]
+  }
+  set feed [expr {$loads < 8 ? $input : $net}]
+  set copy [odb::dbInst_create $block [$source getMaster] "[$source getName]_far"]
+  set far_net [odb::dbNet_create $block "[$net getName]_far"]
+  $far_net setSigType CLOCK
+  foreach term [$copy getITerms] {
+    if {[$term isInputSignal]} {
+      $term connect $feed
+    } elseif {[$term isOutputSignal]} {
+      $term connect $far_net
+    }
+  }
+  [$copy findITerm VDD] connect [$block findNet VDD]
+  [$copy findITerm VSS] connect [$block findNet VSS]
+  set x 0
+  set y 0
+  foreach term $far {
+    lassign [$term getAvgXY] - sx sy
+    incr x $sx
+    incr y $sy
+    $term disconnect
+    $term connect $far_net
+  }
+  $copy setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  incr split_nets
+  incr split_sinks [llength $far]
+  puts [format "post_cts: split %s, %d far sinks, copy fed from %s" [$net getName] [llength $far] \
+    [expr {$feed eq $input ? "the driver's input" : "the driver"}]]
+}
+puts "post_cts: $split_nets clock nets split across the macro rows, $split_sinks sinks moved"
+
 # Mean latency of a list of clock pins at the slow corner, in ns
 proc mean_latency {pins} {
   sta::worst_slack_cmd max
@@ -149,7 +246,8 @@ puts $report [format "registers %.3f ns, banks %.3f ns, lead %.3f ns, from the c
 puts [format "post_cts: registers %.3f ns, banks %.3f ns, lead %.3f ns from the clk port" $registers $banks $measured]
 
 # Move the branch deeper into the tree when the lead exceeds the target. Only nets that
-# are reached through buffers alone qualify, since a gated net would stop the banks.
+# are reached through buffers alone qualify, since a gated net would stop the banks. The
+# search follows the tree's clock and delay buffers, whatever their instance names.
 set excess [expr {$measured - $lead}]
 if {$excess > 0.05} {
   set best {}
@@ -160,10 +258,19 @@ if {$excess > 0.05} {
     set nets [lrange $nets 1 end]
     foreach term [$net getITerms] {
       set inst [$term getInst]
-      if {![$term isInputSignal] || ![string match clkbuf* [$inst getName]]} {
+      if {![$term isInputSignal] || [string match sram_clock_* [$inst getName]]
+          || [lsearch -exact $::post_cts_buffers [[$inst getMaster] getName]] < 0} {
         continue
       }
-      set output [[$inst findITerm X] getNet]
+      set output NULL
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal]} {
+          set output [$other getNet]
+        }
+      }
+      if {$output eq "NULL"} {
+        continue
+      }
       lappend nets $output
       set loads [expr {[llength [$output getITerms]] - 1}]
       if {$loads >= 8} {

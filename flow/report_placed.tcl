@@ -11,7 +11,7 @@ foreach corner $::env(CORNERS) {
 }
 read_db $::env(PLACED_ODB)
 read_sdc $::env(CIR_SDC_FILE)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] set_rc.tcl]
 estimate_parasitics -placement
 
 set block [ord::get_db_block]

@@ -10,7 +10,7 @@ foreach corner $::env(CORNERS) {
   }
 }
 read_db $::env(STAGE_ODB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] set_rc.tcl]
 
 # Read the project's SDC in its func mode, with the built tree from the clock stage on
 set stage $::env(STAGE_NAME)
@@ -26,7 +26,11 @@ if {$stage ne "place"} {
 switch $::env(STAGE_PARASITICS) {
   placement {estimate_parasitics -placement}
   global_routing {estimate_parasitics -global_routing}
-  default {read_spef $::env(STAGE_PARASITICS)}
+  extracted {
+    source [file join [file dirname [info script]] extract.tcl]
+    cir_read_spef [cir_extract [file rootname $::env(FLOW_REPORT)]]
+  }
+  default {error "report_stage: unknown parasitics '$::env(STAGE_PARASITICS)'"}
 }
 
 set block [ord::get_db_block]

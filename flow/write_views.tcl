@@ -1,6 +1,7 @@
 # Hand-off views
 
 source [file join [file dirname [info script]] keepout.tcl]
+source [file join [file dirname [info script]] extract.tcl]
 
 set step $::env(VIEW_STEP)
 set views $::env(VIEWS_DIR)
@@ -49,26 +50,9 @@ switch $step {
     }
     write_verilog -remove_cells $physical $views/$design.v
 
-    # Extract once with the kit's nominal rules, then scale the capacitance to the slow
-    # (max RC) and fast (min RC) corners. The kit ships nominal rules only, and its other
-    # rule sets lie about 12% either side. Each adjust_rc scales the extracted values, not
-    # the last adjusted ones.
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-    adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-    write_spef $views/${design}_slow.spef
-    adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-    write_spef $views/${design}_fast.spef
-
-    # Stop on an empty extraction, which RCX only warns about
-    foreach corner {slow fast} {
-      set spef [open $views/${design}_$corner.spef]
-      set nets [regexp -all {\n\*D_NET } [read $spef]]
-      close $spef
-      if {$nets == 0} {
-        error "write_views: no routed net in ${design}_$corner.spef"
-      }
-      puts "write_views: $nets nets in ${design}_$corner.spef"
+    # Parasitics of each corner, as sign-off extracts them
+    foreach {corner file} [cir_extract $views/work/$design] {
+      file copy -force $file $views/${design}_$corner.spef
     }
 
     # Write the abstract with every used layer blocked

@@ -64,7 +64,7 @@ set ::clock_tree_built 1
 if {$estimate} {
   read_sdc $::env(CIR_SDC_FILE)
   puts "clock_report: parasitics estimated from the placement"
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source [file join [file dirname [info script]] .. flow set_rc.tcl]
   estimate_parasitics -placement
 } else {
   foreach corner $corners {

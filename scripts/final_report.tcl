@@ -73,7 +73,7 @@ set ::clock_tree_built [expr {$tree > 0}]
 if {$estimate} {
   read_sdc $::env(CIR_SDC_FILE)
   puts "final_report: parasitics estimated from the placement"
-  source $::env(PLATFORM_DIR)/setRC.tcl
+  source [file join [file dirname [info script]] .. flow set_rc.tcl]
   estimate_parasitics -placement
 } else {
   foreach corner $corners {

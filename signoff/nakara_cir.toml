@@ -4,11 +4,10 @@ design = "design.json"
 # Give the layout tools three times their stock time-outs on this 3.5 mm2 die
 patience = 3
 
-# The flow's work folder under build/, and the variant that holds the final database.
-# The flow times the first repair's database with -D variant=eco, for the second repair.
+# The flow's work folder under build/, and the variant that holds the final database
 [vars]
 work = "flow"
-variant = "eco2"
+variant = "eco"
 
 [files]
 synth = "build/$work/results/ihp-sg13g2/nakara_cir/base/1_2_yosys.v"
