@@ -20,7 +20,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_eco_before_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(CIR_ECO_SPEF)_$corner.spef
 }
 summary "read back for repair"
 
@@ -29,6 +29,51 @@ set before_insts [instances]
 
 global_route -start_incremental
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+
+# Buffer at its driver every net that is still over a slew or capacitance limit.
+# repair_design plans buffers on the net's Steiner tree, and where the driver and its load
+# lie on either side of the center bar it sees a straight 470 um wire that meets the
+# limit, while the route goes round the bar (1.4 mm, 3 ns of slew from an xnor2_1 that has
+# no larger size). A strong buffer beside the driver takes the whole route.
+with_output_to_variable violations {report_check_types -max_slew -max_capacitance -violators}
+set leftover {}
+foreach line [split $violations "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {[llength $net] == 1} {
+    dict set leftover [get_full_name $net] $net
+  }
+}
+set round $::env(CIR_ECO_ROUND)
+set buffered 0
+dict for {name timing_net} $leftover {
+  set net [sta::sta_to_db_net $timing_net]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver NULL
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver $term
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getAvgXY] - x y
+  insert_buffer -buffer_cell sg13g2_buf_8 -net $timing_net \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name eco_drive_${round}_$buffered -net_name eco_drive_net_${round}_$buffered
+  puts $::eco_report "buffered $name at its driver [[$driver getInst] getName]"
+  incr buffered
+}
+puts "eco_repair: $buffered nets buffered at their drivers"
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(CIR_ECO_HOLD_MARGIN) -verbose
 

@@ -1,21 +1,32 @@
 # Repair stage helpers
 
-# Write the slack and the electrical violations at every corner
+# Write the slack and the electrical violations at every corner, and return whether all
+# of them are met
 proc summary {label} {
   set lines {}
+  set met 1
   foreach corner $::env(CORNERS) {
+    set setup [sta::worst_slack -max -corner $corner]
+    set hold [sta::worst_slack -min -corner $corner]
     lappend lines [format "%s, %s: setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns" $label $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner]]
+      $setup [sta::total_negative_slack -max -corner $corner] $hold]
+    if {$setup < 0 || $hold < 0} {
+      set met 0
+    }
   }
 
   # The fanout count is left out: sta::max_fanout_violation_count crashed OpenROAD here
-  lappend lines [format "%s: %d slew and %d capacitance violations" $label \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  set slew [sta::max_slew_violation_count]
+  set capacitance [sta::max_capacitance_violation_count]
+  lappend lines [format "%s: %d slew and %d capacitance violations" $label $slew $capacitance]
+  if {$slew > 0 || $capacitance > 0} {
+    set met 0
+  }
   foreach line $lines {
     puts "eco: $line"
     puts $::eco_report $line
   }
+  return $met
 }
 
 # Return each net's pins, with their cell's master, place and orientation, so that the

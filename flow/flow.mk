@@ -80,9 +80,17 @@ flow-eco:
 	cp -r $(ECO_OBJECTS)/base/. $(ECO_OBJECTS)/eco/
 	CIR_ECO_INPUT=5_2_route.odb CIR_ECO_SPEF=5_2_eco_before CIR_ECO_LABEL="before repair" \
 	  $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_extract
-	$(ECO) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco
+	CIR_ECO_SPEF=5_2_eco_before CIR_ECO_ROUND=1 \
+	  $(ECO) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco
 	CIR_ECO_INPUT=5_2_route.odb CIR_ECO_SPEF=5_2_eco_after CIR_ECO_LABEL="after repair" \
 	  $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_check
+	# Repair once more, on the first round's extraction, where anything is still open
+	if [ "$$(cat $(ECO_RESULTS)/5_2_eco_after.status)" != met ]; then \
+	  CIR_ECO_SPEF=5_2_eco_after CIR_ECO_ROUND=2 \
+	    $(ECO) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_round2 && \
+	  CIR_ECO_INPUT=5_2_route.odb CIR_ECO_SPEF=5_2_eco_round2 CIR_ECO_LABEL="after the second round" \
+	    $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_check2; \
+	fi
 	touch $(ECO_RESULTS)/5_2_route.odb
 	$(ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	$(call STAGE_REPORT_IN,eco,$(ECO_RESULTS),6_final.odb,extracted)
