@@ -37,8 +37,10 @@ You build every view from the final database with ``make views``. The files are 
    * - ``nakara_cir_pin_order.cfg``
      - Pin order, edge and layer of every signal pin
 
-The parasitics come from the PDK's OpenRCX rules, which are nominal. The capacitance is scaled by 1.12 for
-maximum RC and by 0.88 for minimum RC, which covers the spread of the PDK's other rule sets.
+The parasitics come from the PDK's OpenRCX rules, which are nominal, with each via cut's resistance taken
+from the technology LEF (20 ohm on Via1 to Via4). Both files hold the same values, and their ``*C_UNIT``
+line scales the capacitance by 1.12 for maximum RC and by 0.88 for minimum RC, which covers the spread of
+the PDK's other rule sets. Your reader must honour a ``*C_UNIT`` other than 1 PF.
 
 Each timing model is written in an OpenROAD session that loads only its own corner. The models are
 written in ``func`` mode from the block constraints without the driving cell and without the OCV derates.

@@ -19,7 +19,7 @@ VIEW_FILES = nakara_cir.gds nakara_cir.lef nakara_cir.v nakara_cir_slow.spef nak
 ABSTRACT_DONE = $(VIEWS)/work/abstract.done
 SPEF_ENV = SLOW_SPEF=$(VIEWS)/nakara_cir_slow.spef FAST_SPEF=$(VIEWS)/nakara_cir_fast.spef
 
-.PHONY: views own-checks signoff-full scan-shift clock-report pin-order final-report keepout-gds
+.PHONY: views own-checks signoff-full scan-shift clock-report pin-order final-report correlate keepout-gds
 
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 
@@ -71,6 +71,16 @@ final-report: $(ABSTRACT_DONE)
 	. $(FLOW_ENV) && DESIGN_ODB=$(FINAL_ODB) $(SPEF_ENV) FINAL_REPORT=$(OWN_REPORTS)/final_report.rpt \
 	  $(HANDOFF_OPENROAD) $(FLOW_PROJECT)/scripts/final_report.tcl
 
+# The flow's parasitics against sign-off's on the 20 worst endpoints at the slow corner,
+# after a sign-off run of the same database
+SIGNOFF_OUT = $(FLOW_PROJECT)/build/signoff/nakara_cir
+correlate: $(ABSTRACT_DONE)
+	mkdir -p $(OWN_REPORTS)
+	. $(FLOW_ENV) && DESIGN_ODB=$(FINAL_ODB) FLOW_SPEF=$(VIEWS)/nakara_cir_slow.spef \
+	  SIGNOFF_SPEF=$(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef CORRELATE_REPORT=$(OWN_REPORTS)/correlate.rpt \
+	  $(HANDOFF_OPENROAD) $(FLOW_PROJECT)/scripts/correlate.tcl
+	cat $(OWN_REPORTS)/correlate.rpt
+
 # Keep-out corner of the final GDS
 keepout-gds: $(FINAL_GDS) $(FINAL_ODB) $(FLOW_ENV)
 	mkdir -p $(OWN_REPORTS)
@@ -81,7 +91,7 @@ keepout-gds: $(FINAL_GDS) $(FINAL_ODB) $(FLOW_ENV)
 
 # Run every own check, and fail at the end if any failed. The result latency is measured
 # by the testbench, which sign-off runs.
-OWN_CHECKS = scan-shift clock-report pin-order final-report check-floorplan keepout-gds
+OWN_CHECKS = scan-shift clock-report pin-order final-report correlate check-floorplan keepout-gds
 
 own-checks: views
 	@failed=""; \

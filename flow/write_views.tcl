@@ -1,30 +1,38 @@
 # Hand-off views
 
-source [file join [file dirname [info script]] keepout.tcl]
-source [file join [file dirname [info script]] extract.tcl]
+set ::flow_dir [file dirname [info script]]
+source [file join $::flow_dir keepout.tcl]
+source [file join $::flow_dir extract.tcl]
 
 set step $::env(VIEW_STEP)
 set views $::env(VIEWS_DIR)
 set design nakara_cir
 
-# Load the corner's libraries, the final database and its parasitics
+# Load the corner's libraries and the final database
 proc load_corner {corner} {
   foreach library $::env([string toupper $corner]_LIB_FILES) {
     read_liberty $library
   }
   read_db $::env(FINAL_ODB)
-  read_spef $::env(VIEWS_DIR)/nakara_cir_$corner.spef
 }
 
-# Read the project SDC in a mode, with the clock tree built. Tell the timer first that the
-# network has changed, or set_load on the supply ports crashes it once the SPEF has built
-# the timing graph.
+# Read the project SDC in a mode, with the clock tree built
 proc read_constraints {mode file} {
   set ::SIGNOFF_MODE $mode
   set ::clock_tree_built 1
-  sta::network_changed_non_sdc
   read_sdc $file
   set_propagated_clock [all_clocks]
+}
+
+# Read the corner's parasitics after the constraints, since a network change after
+# read_spef drops the annotation, and stop where a loaded net has none
+proc read_parasitics {corner} {
+  read_spef $::env(VIEWS_DIR)/nakara_cir_$corner.spef
+  source [file join $::flow_dir .. scripts annotation.tcl]
+  set missing [unannotated_loaded_drivers]
+  if {[llength $missing] > 0} {
+    error "write_views: [llength $missing] loaded nets have no parasitics, first [lindex $missing 0]"
+  }
 }
 
 switch $step {
@@ -103,6 +111,7 @@ switch $step {
     close $source
     close $target
     read_constraints func $model_sdc
+    read_parasitics $corner
     write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
   }
 

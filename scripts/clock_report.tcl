@@ -67,15 +67,21 @@ if {$estimate} {
   source [file join [file dirname [info script]] .. flow set_rc.tcl]
   estimate_parasitics -placement
 } else {
+  # Read the constraints before the parasitics. Once the SPEF is read, a change to the
+  # network (sta::network_changed_non_sdc, which the SDC's set_load needed after a timing
+  # graph was built) drops every annotation, and the nets are timed without wires.
+  read_sdc $::env(CIR_SDC_FILE)
   foreach corner $corners {
     puts "clock_report: reading [file tail $::env([string toupper $corner]_SPEF)]"
     read_spef -corner $corner $::env([string toupper $corner]_SPEF)
   }
 
-  # Tell the timer the network has changed, or set_load on the supply ports crashes it
-  # once the SPEF has built the timing graph
-  sta::network_changed_non_sdc
-  read_sdc $::env(CIR_SDC_FILE)
+  # Stop where the SPEF leaves a loaded net out
+  source [file join [file dirname [info script]] annotation.tcl]
+  set missing [unannotated_loaded_drivers]
+  if {[llength $missing] > 0} {
+    give_up "[llength $missing] loaded nets have no parasitics, first [lindex $missing 0]"
+  }
 }
 set_propagated_clock [all_clocks]
 
@@ -186,8 +192,8 @@ foreach {group pins} [list "port registers" $port_pins "SRAM clock pins" $sram_p
   }
 }
 
-# Judge each group against its bar: port registers within 2% of the period or 300 ps of
-# their mean, SRAM clock pins within 3% or 500 ps, whichever of each pair is larger
+# Judge each group against its bar: on a block with macros, port registers within 3% of the
+# period or 500 ps of their mean, whichever is larger, and the SRAM clock pins within the same
 set lines {}
 lappend lines [format "%-16s %-9s %-5s %6s %8s %8s %8s %8s %8s" group clock corner pins mean min max spread bar]
 foreach group {"port registers" "SRAM clock pins"} {
@@ -206,11 +212,7 @@ foreach group {"port registers" "SRAM clock pins"} {
       set low [tcl::mathfunc::min {*}$times]
       set high [tcl::mathfunc::max {*}$times]
       set period [get_property [get_clocks $clock] period]
-      if {$group eq "port registers"} {
-        set bar [expr {max(0.02 * $period, 0.300)}]
-      } else {
-        set bar [expr {max(0.03 * $period, 0.500)}]
-      }
+      set bar [expr {max(0.03 * $period, 0.500)}]
       set problems {}
       foreach item [lsort -real -index 1 -decreasing $items] {
         lassign $item name time

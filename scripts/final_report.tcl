@@ -76,15 +76,21 @@ if {$estimate} {
   source [file join [file dirname [info script]] .. flow set_rc.tcl]
   estimate_parasitics -placement
 } else {
+  # Read the constraints before the parasitics. Once the SPEF is read, a change to the
+  # network (sta::network_changed_non_sdc, which the SDC's set_load needed after a timing
+  # graph was built) drops every annotation, and the nets are timed without wires.
+  read_sdc $::env(CIR_SDC_FILE)
   foreach corner $corners {
     puts "final_report: reading [file tail $::env([string toupper $corner]_SPEF)]"
     read_spef -corner $corner $::env([string toupper $corner]_SPEF)
   }
 
-  # Tell the timer the network has changed, or set_load on the supply ports crashes it
-  # once the SPEF has built the timing graph
-  sta::network_changed_non_sdc
-  read_sdc $::env(CIR_SDC_FILE)
+  # Stop where the SPEF leaves a loaded net out
+  source [file join [file dirname [info script]] annotation.tcl]
+  set missing [unannotated_loaded_drivers]
+  if {[llength $missing] > 0} {
+    give_up "[llength $missing] loaded nets have no parasitics, first [lindex $missing 0]"
+  }
 }
 if {$tree} {
   set_propagated_clock [all_clocks]
