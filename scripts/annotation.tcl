@@ -17,14 +17,14 @@ proc unannotated_loaded_drivers {} {
     }
     incr listed
     set pin [get_pins -quiet $name]
-    if {[llength $pin] != 1} {
-      set pin [get_ports -quiet $name]
-    }
-    if {[llength $pin] != 1} {
+    if {[llength $pin] == 1} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[llength [get_ports -quiet $name]] == 1} {
+      set net [get_nets -quiet $name]
+    } else {
       lappend missing $name
       continue
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {[llength $net] != 1 || $net eq "NULL"} {
       continue
     }

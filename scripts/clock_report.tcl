@@ -180,9 +180,19 @@ if {[dict size $sram_pins] != 16} {
   give_up "found [dict size $sram_pins] SRAM clock pins, not 16"
 }
 
+# Find the clock pins of every register, whose mean arrival the port budgets count from
+set register_pins {}
+foreach cell [all_registers -cells] {
+  set pin [clock_pin $cell]
+  if {$pin ne ""} {
+    dict set register_pins [get_full_name $pin] $pin
+  }
+}
+puts "clock_report: [dict size $register_pins] registers"
+
 # Collect arrivals by group, clock and corner
 set arrivals {}
-foreach {group pins} [list "port registers" $port_pins "SRAM clock pins" $sram_pins] {
+foreach {group pins} [list "registers" $register_pins "port registers" $port_pins "SRAM clock pins" $sram_pins] {
   dict for {name pin} $pins {
     dict for {corner clocks} [rise_arrival $pin] {
       dict for {clock time} $clocks {
@@ -192,10 +202,18 @@ foreach {group pins} [list "port registers" $port_pins "SRAM clock pins" $sram_p
   }
 }
 
-# Judge each group against its bar: on a block with macros, port registers within 3% of the
-# period or 500 ps of their mean, whichever is larger, and the SRAM clock pins within the same
+# Return the mean of the times in a list of name and time pairs
+proc mean_time {items} {
+  set times [lmap item $items {lindex $item 1}]
+  return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$times]] / [llength $times]}]
+}
+
+# Judge each group against its bar. On a block with macros, port registers must lie within
+# 3% of the period or 500 ps, whichever is larger, of the mean arrival of all the clock's
+# registers, which the port budgets count from. The SRAM clock pins are held to the same
+# bar around their own mean.
 set lines {}
-lappend lines [format "%-16s %-9s %-5s %6s %8s %8s %8s %8s %8s" group clock corner pins mean min max spread bar]
+lappend lines [format "%-16s %-9s %-5s %6s %8s %8s %8s %8s %8s %8s" group clock corner pins mean min max spread reference bar]
 foreach group {"port registers" "SRAM clock pins"} {
   foreach clock {clk ring_clk} {
     foreach corner $corners {
@@ -208,38 +226,44 @@ foreach group {"port registers" "SRAM clock pins"} {
       }
       set items [dict get $arrivals $key]
       set times [lmap item $items {lindex $item 1}]
-      set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$times]] / [llength $times]}]
+      set mean [mean_time $items]
+      set reference $mean
+      if {$group eq "port registers"} {
+        set reference [mean_time [dict get $arrivals [list registers $clock $corner]]]
+      }
       set low [tcl::mathfunc::min {*}$times]
       set high [tcl::mathfunc::max {*}$times]
       set period [get_property [get_clocks $clock] period]
       set bar [expr {max(0.03 * $period, 0.500)}]
       set problems {}
+      set worst 0.0
       foreach item [lsort -real -index 1 -decreasing $items] {
         lassign $item name time
-        if {abs($time - $mean) > $bar} {
-          lappend problems [format "%s arrives at %.3f ns, %+.3f ns from the mean" $name $time [expr {$time - $mean}]]
+        set worst [expr {max($worst, abs($time - $reference))}]
+        if {abs($time - $reference) > $bar} {
+          lappend problems [format "%s arrives at %.3f ns, %+.3f ns from the reference" $name $time [expr {$time - $reference}]]
         }
       }
-      lappend lines [format "%-16s %-9s %-5s %6d %8.3f %8.3f %8.3f %8.3f %8.3f" $group $clock $corner [llength $times] \
-        $mean $low $high [expr {$high - $low}] $bar]
-      puts [format "clock_report: %s on %s at %s: %d pins, mean %.3f ns, %.3f to %.3f ns" $group $clock $corner \
-        [llength $times] $mean $low $high]
-      verdict "$group on $clock at $corner within [format %.3f $bar] ns of the mean" $problems
+      lappend lines [format "%-16s %-9s %-5s %6d %8.3f %8.3f %8.3f %8.3f %8.3f %8.3f" $group $clock $corner [llength $times] \
+        $mean $low $high [expr {$high - $low}] $reference $bar]
+      puts [format "clock_report: %s on %s at %s: %d pins, mean %.3f ns, %.3f to %.3f ns, at most %.3f ns from %.3f ns" \
+        $group $clock $corner [llength $times] $mean $low $high $worst $reference]
+      verdict "$group on $clock at $corner within [format %.3f $bar] ns of [format %.3f $reference] ns" $problems
     }
   }
 }
 
-# Show how far the SRAM clock leads the registers on port paths
+# Show how far the SRAM clock leads the mean register
 foreach corner $corners {
-  set registers [list "port registers" clk $corner]
+  set registers [list registers clk $corner]
   set macros [list "SRAM clock pins" clk $corner]
   if {[dict exists $arrivals $registers] && [dict exists $arrivals $macros]} {
     set register_times [lmap item [dict get $arrivals $registers] {lindex $item 1}]
     set macro_times [lmap item [dict get $arrivals $macros] {lindex $item 1}]
     set lead [expr {[::tcl::mathop::+ {*}$register_times] / [llength $register_times] - \
       [::tcl::mathop::+ {*}$macro_times] / [llength $macro_times]}]
-    lappend lines [format "SRAM clock leads the port registers by %.3f ns at %s" $lead $corner]
-    puts [format "clock_report: SRAM clock leads the port registers by %.3f ns at %s" $lead $corner]
+    lappend lines [format "SRAM clock leads the mean register by %.3f ns at %s" $lead $corner]
+    puts [format "clock_report: SRAM clock leads the mean register by %.3f ns at %s" $lead $corner]
   }
 }
 
