@@ -289,11 +289,15 @@ Checking the block
      - Shifts a random pattern through every chain of the netlist in Verilator and compares each
        ``scan_out`` bit with the bit that entered its chain one chain length earlier
    * - ``scripts/clock_report.tcl``
-     - Clock arrival at the registers on port paths and at the SRAM clock pins, at both corners
+     - Clock arrival at the registers on port paths against the mean register, and at the SRAM clock
+       pins, at both corners
    * - ``scripts/check_pin_order.py``
      - Every LEF pin against the pin order, by edge, layer, span and order
    * - ``scripts/final_report.tcl``
      - Worst setup and hold slack of the four path groups at both corners
+   * - ``scripts/correlate.tcl``
+     - The 20 worst endpoints at the slow corner, timed with sign-off's SPEF and with the views' SPEF,
+       which must agree within 5% of each path's delay
    * - ``scripts/check_floorplan.tcl``
      - Utilization outside the keep-out, keep-out, pins, macros, scan flops and supply layers
    * - ``scripts/check_keepout_gds.py``

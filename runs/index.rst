@@ -98,7 +98,7 @@ with 5% OCV and 0.24 ns setup uncertainty. Placed figures use ideal clocks.
      - 0
      - 0
      - 875,711
-   * - 06 second repair, delivered
+   * - 06 second repair
      - ``d8f2862``, scripts of ``e842ea0``
      - final database and GDS; full sign-off, SIGNOFF OPEN
      - -0.382 (sign-off)
@@ -107,3 +107,12 @@ with 5% OCV and 0.24 ns setup uncertainty. Placed figures use ideal clocks.
      - 0
      - 0
      - 876,270
+   * - 07 correlated parasitics, one command
+     - ``d8f2862``, scripts of ``65a6e6d``
+     - ``make signoff`` from a clean checkout; SIGNOFF FAIL (record, clocks), slack and electrical open
+     - -0.006 (sign-off)
+     - -0.011 (sign-off)
+     - +0.030 fast (sign-off)
+     - 0
+     - 0
+     - 882,867
