@@ -224,8 +224,8 @@ The chain lengths are listed below.
 Results
 -------
 
-The figures below come from sign-off's run on the delivered database (run 06 in runs/), in ``func`` mode.
-The block is not signed off with them: the open items are listed in ``signoff/pending``.
+The figures below come from sign-off's run in run 07 (runs/), in ``func`` mode. The block is not signed
+off with them: the open items are listed in ``signoff/pending``.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -256,23 +256,22 @@ The block is not signed off with them: the open items are listed in ``signoff/pe
      - Setup WNS
      - Hold WNS
    * - slow, 1.08 V, 125 C
-     - -0.382
-     - +0.109
+     - -0.006
+     - +0.178
    * - typical, 1.20 V, 25 C
-     - +1.363
-     - +0.089
+     - +1.342
+     - +0.093
    * - fast, 1.32 V, -40 C
-     - +2.008
-     - +0.024
+     - +2.009
+     - +0.030
 
-The mean clock latency of the registers on ``clk`` is 3.709 ns at the slow corner, and the registers on
-port paths lie within 0.244 ns of it. Port budgets count from that mean arrival, so your chip-level
+The mean clock latency of the registers on ``clk`` is 2.805 ns at the slow corner, and the registers on
+port paths lie within 0.245 ns of it. Port budgets count from that mean arrival, so your chip-level
 timing should use it as the block's clock insertion delay. The banks are clocked from an early branch about
-1.9 ns ahead of the mean register, which covers their 1.03 ns input hold.
+1.45 ns ahead of the mean register, which covers their 1.03 ns input hold.
 
-The project's own clock report and path-group script read the views' SPEF and disagree with sign-off: they
-place all 16 bank clock pins at one arrival and find hold misses that sign-off does not. Use sign-off's
-figures above until that is resolved.
+The timing models written before commit ``ed618be`` were written without the SPEF and have no wire delay.
+Use models written by a later commit.
 
 Checking the block
 ------------------

@@ -536,8 +536,8 @@ The figures below come from the synthesis and floorplan of commit ``d8f2862`` (r
      - 223.94 um
    * - Utilization outside the keep-out (own check)
      - 46.0%
-   * - Sign-off ``utilisation_pct`` of the routed block (run 06)
-     - 47.6%
+   * - Sign-off ``utilisation_pct`` of the routed block (run 07)
+     - 47.8%
 
 RTL freeze
 ~~~~~~~~~~
