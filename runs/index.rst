@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. ``signoff.csv`` holds the figures of the
-delivered database as ``signoff run signoff/nakara_cir.toml --record`` wrote them in run 06. Timing is at the slow corner in func mode
+Each run that decided something has a record beside this table. ``signoff.csv`` holds the figures as
+``signoff run signoff/nakara_cir.toml --record`` wrote them: the slack and wire length of run 07, recorded
+after that run with ``--only slack,routing``, and the rest from run 06, which lie within 2% of run 07's. Timing is at the slow corner in func mode
 with 5% OCV and 0.24 ns setup uncertainty. Placed figures use ideal clocks.
 
 .. list-table::
