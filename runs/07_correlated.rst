@@ -160,7 +160,7 @@ What was not done
 -----------------
 
 The bank lead stays 0.25 ns over its 1.2 ns target after routing. The setup miss of 6 ps was left to the
-second repair round that ``208a2d1`` adds, and run 08 is its test.
+second repair round that ``208a2d1`` adds; run 09 is its test.
 
 .. image:: 07_final.png
    :width: 600

@@ -117,3 +117,21 @@ with 5% OCV and 0.24 ns setup uncertainty. Placed figures use ideal clocks.
      - 0
      - 0
      - 882,867
+   * - 08 final scripts, one command
+     - ``d8f2862``, scripts of ``ed618be``
+     - stopped in the repair stage; matched run 07 to there
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not measured
+   * - 09 final repair stage on run 07's routed database
+     - ``d8f2862``, scripts of ``ed618be``
+     - final database, GDS and views; full sign-off, SIGNOFF OPEN
+     - -0.033 (sign-off)
+     - -0.033 (sign-off)
+     - +0.031 fast (sign-off)
+     - 0
+     - 0
+     - 883,578

@@ -6,17 +6,18 @@ banks, tracks the carrier with a frequency loop, correlates the folded symbol wi
 lags and hands the results and their peak to the time-of-arrival engine. It is one flat block in IHP SG13G2
 at 142.6 MHz, about 40,000 cells plus eight two-port 256x32 SRAMs.
 
-![Routed layout, run 07](runs/07_final.png)
+![Routed layout, run 09](runs/09_final.png)
 
 The design is **not signed off**. The last `make signoff` in one command from a clean checkout (run 07,
 commit `65a6e6d`) ended with SIGNOFF FAIL: 26 checks passed, setup missed by 6 ps on 3 endpoints, 7 slew
 and 19 capacitance pins were over their limits, and the record and clocks checks failed on stale entries
-(the figures recorded from run 06 and a pending row for a miss that run 07 had fixed). The flow's own
-figures now equal sign-off's to the picosecond. DRC, LVS, antennas, routing, IR drop, power, equivalence,
-gate-level simulation, structure, crossings, hold at every corner, the port skew and the clock-pin slew
-pass. The repair stage that answers the remaining misses (commit `208a2d1`) has not yet been through a whole
-`make signoff`: its one run from a clean checkout (run 08) was stopped before sign-off, as listed under Open
-items.
+(run 06's recorded figures and a pending row for a miss that run 07 had fixed). The repair stage of the
+committed scripts, run on run 07's routed database (run 09), gives SIGNOFF OPEN with 28 checks passed:
+setup misses by 33 ps on one bank input and 3 flop outputs are up to 10 fF over their capacitance limit, both on the pending list,
+and every other check passes, DRC, LVS, antennas, IR drop, power, equivalence, gate-level simulation,
+crossings, hold at every corner, the port skew and the clock-pin slew among them. The own checks pass on
+run 09. The flow's figures equal sign-off's to the picosecond. A `make signoff` of the committed scripts
+in one command from a clean checkout (run 08) was stopped before sign-off to land within the session.
 
 ## RTL freeze
 
@@ -35,21 +36,22 @@ repairs and the tie cells are added.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, slow corner, 5% OCV, 0.24 ns uncertainty | 7.011 ns, setup WNS >= 0 | -0.006 ns on 3 endpoints, TNS -0.011 ns (open) | run 07, `65a6e6d` |
-| Hold, every corner | >= 0 | +0.030 ns at the fast corner (+0.093 typical, +0.178 slow) (closed) | run 07, `65a6e6d` |
-| Port skew on `clk` | <= 0.5 ns | 0.245 ns at the slow corner (closed) | run 07, `65a6e6d` |
-| Clock-pin slew, typical corner | <= 150 ps | 90.6 ps (closed) | run 07, `65a6e6d` |
-| Slew and capacitance limits | none over | slew over on 7 pins and capacitance on 19 at the slow corner, the bank 4 enable's slew at the typical and fast corners (open) | run 07, `65a6e6d` |
-| Flow against sign-off, 20 worst endpoints | within 5% of each path's delay | 0.00% on all 20 | run 07, `ed618be` |
-| Static IR drop | < 3% per rail | 0.182% (2.2 mV), feed points at the assumed chip TopMetal2 crossings (closed) | run 07, `65a6e6d` |
-| Power, bench workload, typical corner | (reported) | 74.4 mW, 21.5 mW of it in the banks and 22.9 mW in the clock | run 07, `65a6e6d` |
-| DRC (kit deck, main rules), LVS, antennas | clean | 0 DRC markers, LVS clean, antennas clean (closed) | run 07, `65a6e6d` |
-| Detailed route | no violations | 0, and 0 after the repair (closed) | run 07, `65a6e6d` |
+| Main clock, slow corner, 5% OCV, 0.24 ns uncertainty | 7.011 ns, setup WNS >= 0 | -0.033 ns on 1 endpoint, a bank input (open); run 07: -0.006 ns on 3 | run 09, `ed618be` |
+| Hold, every corner | >= 0 | +0.031 ns at the fast corner (+0.090 typical, +0.173 slow) (closed) | run 09, `ed618be` |
+| Port skew on `clk` | <= 0.5 ns | 0.236 ns at the slow corner (closed) | run 09, `ed618be` |
+| Clock-pin slew, typical corner | <= 150 ps | 90.5 ps (closed; 419 ps in run 06) | run 09, `ed618be` |
+| Slew and capacitance limits | none over | capacitance over on 3 flop outputs at the slow corner, up to 309.8 fF for 300 (open); run 07: 7 slew and 19 capacitance pins | run 09, `ed618be` |
+| Flow against sign-off, 20 worst endpoints | within 5% of each path's delay | 0.00% on all 20 | runs 07 and 09, `5e8bb75` |
+| Four path groups, slow corner | setup and hold >= 0 | sram_to_unpermute +1.587, unpermute_to_port +0.260, fold +0.815, correlator +0.116 ns setup (closed) | run 09, `ed618be` |
+| Static IR drop | < 3% per rail | 0.182% (2.2 mV), feed points at the assumed chip TopMetal2 crossings (closed) | run 09, `ed618be` |
+| Power, bench workload, typical corner | (reported) | 74.3 mW, 21.5 mW of it in the banks and 22.9 mW in the clock | run 09, `ed618be` |
+| DRC (kit deck, main rules), LVS, antennas | clean | 0 DRC markers, LVS clean, antennas clean (closed) | run 09, `ed618be` |
+| Detailed route | no violations | 0, and 0 after each repair round (closed) | run 09, `ed618be` |
 | Sweep of 1,016 lags | <= 14,262 cycles | 8,212 cycles | bench `workload`, `d8f2862` |
 | Fold rate | >= 998.4 MS/s | 998.43 MS/s | bench `workload`, `d8f2862` |
 | Result latency | <= 5 cycles | 5 cycles, every state | bench, `d8f2862` |
 | Starting utilization (core less keep-out) | 46% | 46.0% | floorplan, `d8f2862` |
-| Utilization of the whole core, routed | (reported) | 47.8% | run 07, `65a6e6d` |
+| Utilization of the whole core, routed | (reported) | 47.8% | run 09, `ed618be` |
 | Outline | 1.25:1 less a 22% x 28% north-east keep-out | 2101.92 x 1682.10 um, keep-out 462.72 x 472.50 um | RTL freeze, `d8f2862` |
 | Size | about 33,000 cells (limit 66,000) | 39,860 logic cells (LAG_ROWS = 2) | synthesis, `d8f2862` |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | run 07, `65a6e6d` |
@@ -102,16 +104,18 @@ floorplan and scan check), and `signoff run --early` on the placed database. It 
 
 Every open sign-off item stands in `signoff/pending` with its last figure and cause. In short:
 
-- Setup misses by 6 ps at the slow corner on 3 correlator endpoints (run 07). The repair stage reached +0.083
-  ns on its estimates of the changed nets and lost it when they were routed again.
-- Slew is over on 7 pins and capacitance on 19 at the slow corner, and the bank 4 enable's slew at the
-  typical and fast corners (run 07). repair_design plans buffers on Steiner trees, which cross the center
-  bar where the routes go round it. Commit `208a2d1` buffers these nets at their drivers and adds a second
-  round of repair; applied to run 07's routed database it has not yet been through sign-off.
-- The one `make signoff` of the final scripts (run 08, commit `ed618be`) was stopped in its repair stage,
-  before sign-off, to land within the session. Up to that point it matched run 07 exactly.
-- `runs/signoff.csv` holds run 07's slack and routing figures, recorded after the run; run 07 itself failed
-  the record check against run 06's figures.
+- Setup misses by 33 ps at the slow corner on one bank input, `u_correlator.wr_en` to bank 4's `B_DIN[8]`
+  (run 09); run 07 missed by 6 ps on 3 correlator endpoints. Each repair round routes the 3,000 nets on bank
+  pins and ports again, which moves the result by a few tens of picoseconds, so the rounds do not converge.
+- Capacitance is over on 3 flop outputs of the permute at the slow corner, up to 309.8 fF for 300 fF (run
+  09). Their nets met the limit on repair_design's estimate when the round buffered its leftovers, and went
+  over when routed again. The buffers should go in before repair_design, from the extracted figures with
+  the stage's margins; that is not yet written.
+- Run 09 is the committed repair stage on run 07's routed database, not a `make signoff` in one command: the
+  one such run of the committed scripts (run 08) was stopped during its repair stage to land within the
+  session. Up to there it matched run 07 and run 09 exactly.
+- Run 07 failed the record check against run 06's figures; `runs/signoff.csv` now holds run 07's slack and
+  wire length.
 - The bank clock branch leads the mean register by 1.45 ns at the slow corner after routing, where 1.2 ns
   was planned (1.32 ns at the clock stage).
 - The hand-off Liberty models written before commit `ed618be` have no wire delay.
