@@ -21,7 +21,29 @@ SPEF_ENV = SLOW_SPEF=$(VIEWS)/nakara_cir_slow.spef FAST_SPEF=$(VIEWS)/nakara_cir
 
 .PHONY: views own-checks signoff-full scan-shift clock-report pin-order final-report correlate keepout-gds
 
-views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+# Name of the run that the views belong to, for the manifest
+VIEWS_RUN ?= unnamed
+
+views: $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(VIEWS)/MANIFEST
+
+# List each view with its checksum, the step that wrote it, the commit and the run
+$(VIEWS)/MANIFEST: $(addprefix $(VIEWS)/,$(VIEW_FILES))
+	cd $(VIEWS) && { \
+	  echo "# Hand-off views of nakara_cir, written by make views (flow/handoff.mk)"; \
+	  echo "# commit $$(git -C $(FLOW_PROJECT) rev-parse --short HEAD)$$(git -C $(FLOW_PROJECT) diff --quiet HEAD || echo ' with uncommitted changes'), run $(VIEWS_RUN)"; \
+	  echo "# final database $(FINAL_ODB)"; \
+	  for file in $(VIEW_FILES); do \
+	    case $$file in \
+	      *.gds) step="copy of the final GDS" ;; \
+	      *.cfg) step="copy of flow/pin_order.cfg" ;; \
+	      *.lib) step="flow/write_views.tcl, step model" ;; \
+	      *.sdc) step="flow/write_views.tcl, step sdc" ;; \
+	      *) step="flow/write_views.tcl, step abstract" ;; \
+	    esac; \
+	    echo "$$(sha256sum $$file | cut -c1-16)  $$file  $$step"; \
+	  done; \
+	} > MANIFEST
+	cat $@
 
 # Layout and pin order, as delivered
 $(VIEWS)/nakara_cir.gds: $(FINAL_GDS)
@@ -65,6 +87,7 @@ clock-report: $(ABSTRACT_DONE)
 
 pin-order: $(VIEWS)/nakara_cir.lef
 	python3 $(FLOW_PROJECT)/scripts/check_pin_order.py $(VIEWS)/nakara_cir.lef $(FLOW_PROJECT)/flow/pin_order.cfg
+	bash $(FLOW_PROJECT)/tests/check_pin_order_test.sh $(VIEWS)/nakara_cir.lef
 
 final-report: $(ABSTRACT_DONE)
 	mkdir -p $(OWN_REPORTS)
