@@ -36,6 +36,8 @@ You build every view from the final database with ``make views``. The files are 
        to internal clock pins, so they serve to time the netlist with its SPEF, not the chip.
    * - ``nakara_cir_pin_order.cfg``
      - Pin order, edge and layer of every signal pin
+   * - ``MANIFEST``
+     - Each file's checksum and the step that wrote it, with the commit and the run
 
 The parasitics come from the PDK's OpenRCX rules, which are nominal, with each via cut's resistance taken
 from the technology LEF (20 ohm on Via1 to Via4). Both files hold the same values, and their ``*C_UNIT``
