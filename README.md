@@ -12,10 +12,10 @@ The design is **not signed off**. The last `make signoff` in one command from a 
 commit `65a6e6d`) ended with SIGNOFF FAIL: 26 checks passed, setup missed by 6 ps on 3 endpoints, 7 slew
 and 19 capacitance pins were over their limits, and the record and clocks checks failed on stale entries
 (run 06's recorded figures and a pending row for a miss that run 07 had fixed). The repair stage of the
-committed scripts, run on run 07's routed database (run 09), gives SIGNOFF OPEN with 28 checks passed:
-setup misses by 33 ps on one bank input and 3 flop outputs are up to 10 fF over their capacitance limit, both on the pending list,
-and every other check passes, DRC, LVS, antennas, IR drop, power, equivalence, gate-level simulation,
-crossings, hold at every corner, the port skew and the clock-pin slew among them. The own checks pass on
+committed scripts, run on run 07's routed database (run 09), gives SIGNOFF OPEN with 28 checks passed.
+Setup misses by 33 ps on one bank input and 3 flop outputs are up to 10 fF over their capacitance limit,
+both on the pending list. Every other check passes, DRC, LVS, antennas, IR drop, power, equivalence,
+gate-level simulation, crossings, hold at every corner, the port skew and the clock-pin slew among them. The own checks pass on
 run 09. The flow's figures equal sign-off's to the picosecond. A `make signoff` of the committed scripts
 in one command from a clean checkout (run 08) was stopped before sign-off to land within the session.
 
