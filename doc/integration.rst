@@ -299,6 +299,9 @@ Checking the block
    * - ``scripts/correlate.tcl``
      - The 20 worst endpoints at the slow corner, timed with sign-off's SPEF and with the views' SPEF,
        which must agree within 5% of each path's delay
+   * - ``scripts/model_check.tcl``
+     - Port paths of each timing model against the flat timing of the final database with the same
+       corner's SPEF, one corner and side a session, within 0.020 ns
    * - ``scripts/check_floorplan.tcl``
      - Utilization outside the keep-out, keep-out, pins, macros, scan flops and supply layers
    * - ``scripts/check_keepout_gds.py``

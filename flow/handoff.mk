@@ -19,7 +19,7 @@ VIEW_FILES = nakara_cir.gds nakara_cir.lef nakara_cir.v nakara_cir_slow.spef nak
 ABSTRACT_DONE = $(VIEWS)/work/abstract.done
 SPEF_ENV = SLOW_SPEF=$(VIEWS)/nakara_cir_slow.spef FAST_SPEF=$(VIEWS)/nakara_cir_fast.spef
 
-.PHONY: views own-checks signoff-full scan-shift clock-report pin-order final-report correlate keepout-gds
+.PHONY: views own-checks signoff-full scan-shift clock-report pin-order final-report correlate model-check keepout-gds
 
 # Name of the run that the views belong to, for the manifest
 VIEWS_RUN ?= unnamed
@@ -104,6 +104,23 @@ correlate: $(ABSTRACT_DONE)
 	  $(HANDOFF_OPENROAD) $(FLOW_PROJECT)/scripts/correlate.tcl
 	cat $(OWN_REPORTS)/correlate.rpt
 
+# The block's timing models against its flat timing on the port paths, each corner and side
+# in a session of its own
+MODEL_TOLERANCE = 0.020
+model-check: views
+	mkdir -p $(OWN_REPORTS)
+	for corner in slow fast; do \
+	  for side in flat model; do \
+	    . $(FLOW_ENV) && MODEL_SIDE=$$side MODEL_CORNER=$$corner VIEWS_DIR=$(VIEWS) FINAL_ODB=$(FINAL_ODB) \
+	      MODEL_OUT=$(OWN_REPORTS)/model_$${side}_$$corner.txt \
+	      $(HANDOFF_OPENROAD) $(FLOW_PROJECT)/scripts/model_check.tcl > $(OWN_REPORTS)/model_$${side}_$$corner.log 2>&1 \
+	      || { tail -20 $(OWN_REPORTS)/model_$${side}_$$corner.log; exit 1; }; \
+	  done; \
+	done
+	python3 $(FLOW_PROJECT)/scripts/model_table.py --dir $(OWN_REPORTS) --tolerance $(MODEL_TOLERANCE) \
+	  --out $(OWN_REPORTS)/model_check.rpt
+	bash $(FLOW_PROJECT)/tests/model_table_test.sh $(OWN_REPORTS) $(MODEL_TOLERANCE)
+
 # Keep-out corner of the final GDS
 keepout-gds: $(FINAL_GDS) $(FINAL_ODB) $(FLOW_ENV)
 	mkdir -p $(OWN_REPORTS)
@@ -114,7 +131,7 @@ keepout-gds: $(FINAL_GDS) $(FINAL_ODB) $(FLOW_ENV)
 
 # Run every own check, and fail at the end if any failed. The result latency is measured
 # by the testbench, which sign-off runs.
-OWN_CHECKS = scan-shift clock-report pin-order final-report correlate check-floorplan keepout-gds
+OWN_CHECKS = scan-shift clock-report pin-order final-report correlate model-check check-floorplan keepout-gds
 
 own-checks: views
 	@failed=""; \
