@@ -152,7 +152,7 @@ No pin is on the north edge.
      - 0.07 to 0.56
      - ``res_valid``, ``res_done``, ``res_data[0]`` to ``res_data[255]``
 
-Signals inside the block route on Metal1 to Metal5, and every pin is on Metal2 or Metal3. The sample input
+Signals inside the block route on Metal2 to Metal5, and every pin is on Metal2 or Metal3. The sample input
 faces the receiver's front end on the west, and the result port faces the time-of-arrival engine on the
 lower east edge.
 

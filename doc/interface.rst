@@ -114,13 +114,13 @@ Ports
      - 9
      - chains 0 to 7 on ``clk``, chain 8 on ``ring_clk``
      - south
-     - used in ``shift`` only
+     - input 3.6 ns on ``clk``, 16 ns on ``ring_clk``, used in ``shift`` only
    * - ``scan_out``
      - out
      - 9
      - as ``scan_in``
      - south
-     - used in ``shift`` only
+     - output 3.5 ns on ``clk``, 16 ns on ``ring_clk``, used in ``shift`` only
 
 An input budget is the external delay before the capturing edge and an output budget the external delay
 after the launching edge, each with a minimum of 0 ns. The ring ports have the same budget in both modes.
@@ -259,44 +259,77 @@ Bits that are not listed read 0.
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 8 44 18 18
 
    * - Bits
+     - Width
      - Field
-     - After ``rst_n`` and at an accepted start
+     - After ``rst_n``
+     - At an accepted start
    * - [9:0]
-     - peak lag (0 to 1,015)
+     - 10
+     - peak lag (0 to 1,015), unsigned
+     - 0
      - 0
    * - [48:32]
-     - peak magnitude \|R\ :sub:`I`\| + \|R\ :sub:`Q`\|, 17 bits
+     - 17
+     - peak magnitude \|R\ :sub:`I`\| + \|R\ :sub:`Q`\|, unsigned
+     - 0
      - 0
    * - [79:64]
-     - peak I, 16-bit signed
+     - 16
+     - peak R\ :sub:`I`, signed
+     - 0
      - 0
    * - [95:80]
-     - peak Q, 16-bit signed
+     - 16
+     - peak R\ :sub:`Q`, signed
+     - 0
      - 0
    * - [105:96]
-     - symbols folded in the last frame (1 to 512)
+     - 10
+     - symbols folded in the frame (1 to 512), unsigned
+     - 0
      - 0
    * - [151:128]
-     - latest PI frequency output, 24-bit signed
+     - 24
+     - latest PI frequency output of the frame, signed
+     - 0
      - 0
    * - [160]
+     - 1
      - configuration valid
-     - 0 after ``rst_n``, kept at a start
+     - 0
+     - kept
    * - [161]
+     - 1
      - dropped frame
      - 0
+     - 0
    * - [162]
-     - load refused (the ring's flag, synchronized)
+     - 1
+     - load refused, the ring's flag through a two-flop synchronizer
+     - 0, then the ring's flag two edges after the reset ends
      - kept
    * - [163]
+     - 1
      - ``res_done``
      - 0
+     - 0
 
-The peak fields are defined once ``res_done`` is high, and during the sweep they can show a running
-maximum. The symbols folded read 0 from the start and the final count once accumulation has stopped, and
-their value between those points is not specified. The frequency follows every PI update of the frame.
+The fields change as follows between those points:
+
+- Peak lag and magnitude follow the running maximum during the sweep. Peak R\ :sub:`I` and R\ :sub:`Q`
+  read 0 until the edge at which ``res_done`` rises, where all four hold the final peak.
+- Symbols folded read 0 until accumulation stops. They take the count one edge after the edge that samples
+  the beat completing the frame's last word.
+- The frequency takes each PI update of the frame, the last one before the frame reaches the sweep.
+- Configuration valid rises at the edge at which the ``clk`` side takes a load (see `Loading`_) and falls
+  only at ``rst_n``.
+- Dropped frame is set at every edge that samples ``sfd_sync`` high without accepting a start, and stays set
+  until the next accepted start or ``rst_n``. Read it before you start the next frame.
+- Load refused follows the ring's flag, which is set by a refused load, cleared by an accepted load and
+  cleared by ``ring_rst_n``.
 
 Register ring
 -------------
@@ -308,44 +341,89 @@ share this map:
 
 .. list-table::
    :header-rows: 1
+   :widths: 12 8 56 24
 
    * - Bits
+     - Width
      - Field
-     - Reset value of the active configuration
+     - Active configuration after ``rst_n``
    * - [253:0]
-     - code, element j in [2j+1:2j]
-     - 0
+     - 254
+     - code, element j (0 to 126) in [2j+1:2j]
+     - 0 (every element 0)
    * - [263:254]
-     - accumulation length, used clamped to 16 to 512
+     - 10
+     - accumulation length in symbols, unsigned, used clamped to 16 to 512
      - 16
    * - [267:264]
-     - kp shift
+     - 4
+     - kp shift (0 to 15), the right shift of the symbol sum in the proportional term
      - 0
    * - [271:268]
-     - ki shift
+     - 4
+     - ki shift (0 to 15), the right shift of the symbol sum in the integral term
      - 0
    * - [274:272]
+     - 3
      - result shift (0 to 7)
      - 0
 
 In a code element, bit 2j means nonzero and bit 2j+1 means negative. An element is +1 when only bit 2j is
 set, -1 when both are set and 0 when bit 2j is clear.
 
+The ring side and the ``clk`` side keep these registers and flags:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 14 52
+
+   * - Register
+     - Width
+     - Clock
+     - Reset
+   * - shift chain R
+     - 275
+     - ``ring_clk``
+     - all 0 at ``ring_rst_n``
+   * - hold register
+     - 275
+     - ``ring_clk``
+     - none, unknown until the first accepted load
+   * - valid flag of the hold register
+     - 1
+     - ``ring_clk``
+     - 0 at ``ring_rst_n``, set by an accepted load
+   * - load-refused flag
+     - 1
+     - ``ring_clk``
+     - 0 at ``ring_rst_n``
+   * - active configuration
+     - 275
+     - ``clk``
+     - the values in the table above at ``rst_n``
+   * - configuration valid
+     - 1
+     - ``clk``
+     - 0 at ``rst_n``
+
 Loading
 ~~~~~~~
 
 At a ``ring_clk`` edge that samples ``ring_load`` high with no request pending, the hold register takes R
 as it was before that edge, the valid flag is set, a request is raised and the load-refused flag is cleared.
-A shift at the same edge still takes place. The ``clk`` side then copies the hold register into the active
-configuration and sets configuration valid. A frame uses the configuration copied at its start, so a load
-during a frame applies to the next one.
+A shift at the same edge still takes place. The ``clk`` side takes the load at the third ``clk`` edge after
+that ``ring_clk`` edge, or at the fourth when its synchronizer resolves late. It sets configuration valid at
+that edge and copies the hold register into the active configuration one edge after it. A frame uses the
+configuration copied at its start, so a load during a frame applies to the next one. A start accepted at or
+before the edge at which the ``clk`` side takes the load still uses the old configuration, and a start at a
+later edge uses the new one.
 
 A request is pending from the accepted load until both the request and the acknowledge are low again on the
-ring side. This takes about 4 ``ring_clk`` cycles plus 4 ``clk`` cycles. A load sampled 8 or more
-``ring_clk`` edges after the previous accepted load is accepted whenever ``clk`` runs at its period and is out
-of reset. A load sampled while a request is pending is refused. The hold register then keeps its contents,
-and the load-refused flag is set until the next accepted load. After every load you must check the
-load-refused flag in the status word and load again when it is set.
+ring side. With ``clk`` running at its period and out of reset, a load sampled at any of the five
+``ring_clk`` edges after an accepted load is refused, and a load sampled at the sixth edge or later is
+accepted. A refused load leaves the hold register as it was and sets the load-refused flag until the next
+accepted load. After every load you must check the load-refused flag in the status word and load again when
+it is set.
 
 The length must be no longer than the preamble that is left after ``sfd_sync``, because folded symbols of
 the delimiter corrupt the fold.
@@ -374,7 +452,8 @@ transfer and its outputs are 0 (``res_data``, ``res_valid`` and ``res_done`` for
        cannot be read, because the state is idle.
    * - ``ring_rst_n``
      - shift chain, valid flag, request, load-refused flag
-     - hold register, active configuration, configuration valid, the frame in progress, results
+     - hold register (while ``ring_load`` stays low), active configuration, configuration valid, the frame
+       in progress, results
      - A request that has reached the ``clk`` side completes with the loaded values. One that has not is
        lost and must be loaded again. With the valid flag clear, a later ``rst_n`` leaves the configuration
        at its reset values until you load it.
@@ -414,18 +493,39 @@ Requests that meet
      - Outcome
    * - ``ring_load`` and ``ring_shift`` at one edge
      - The load takes R from before the edge, and the shift happens.
-   * - ``ring_load`` while a request is pending, including the request after ``rst_n`` and a request waiting
-       for ``clk`` to leave reset
+   * - ``ring_load`` within five ``ring_clk`` edges of an accepted load, or while any other request is
+       pending, including the refetch after ``rst_n`` and a request waiting for ``clk`` to leave reset
      - Refused. The hold register is unchanged, and the load-refused flag is set.
+   * - ``ring_load`` at the edge at which the ring side would start the refetch after ``rst_n``
+     - Accepted. The request carries the new chain.
    * - ``ring_load`` while ``clk`` is in reset and no request is pending
      - Accepted. The copy takes place once the ``clk`` reset has ended.
    * - ``ring_load`` while a frame runs
      - Accepted if no request is pending. It applies to the next frame.
-   * - ``ring_load`` while the ring domain is in reset
-     - Ignored.
+   * - A start accepted within a few ``clk`` cycles after an accepted load
+     - The frame takes the old configuration if it starts at or before the edge at which the ``clk`` side
+       takes the load, and the new one after it, never a mix. After the first load ever, the configuration
+       is not yet valid at that edge, so ``sfd_sync`` there is ignored and sets the dropped-frame flag.
+   * - ``ring_load`` while the ring domain is in reset, up to and including the second edge after
+       ``ring_rst_n`` rises
+     - The request and both flags ignore it. The hold register still takes the cleared chain, unless the
+       ring side sees the acknowledge high. Because the valid flag is clear, those zeros are sent only by a
+       transfer that the ``clk`` side caught just before the reset and had not yet copied, which then
+       copies zeros or a mix. Keep ``ring_load`` low while ``ring_rst_n`` is low and for two edges after.
+   * - ``ring_rst_n`` within a few ``clk`` cycles of an accepted load, with ``ring_load`` low
+     - Either outcome of the reset table can occur. The active configuration holds the old or the new
+       values in full, never a mix.
+   * - ``rst_n`` while a ring transfer is in flight
+     - The transfer is repeated or refetched after the reset, and the configuration returns with the values
+       of the last accepted load.
+   * - ``sfd_sync`` high on several edges
+     - Each edge acts alone. In idle (configuration valid), accumulate, drain, wait and done every edge
+       starts the frame again, so the frame begins at the last edge. In sweep every edge sets the
+       dropped-frame flag, and once the sweep has ended the next edge starts a frame, which clears the
+       flag again.
    * - ``sfd_sync`` and ``sfd_found`` at one edge, in accumulate, drain or wait
      - Restart. ``sfd_found`` is not recorded for the new frame.
-   * - ``sfd_sync`` and ``sfd_found`` at one edge, in idle or done
+   * - ``sfd_sync`` and ``sfd_found`` at one edge, in idle or done, with the configuration valid
      - Start. ``sfd_found`` is ignored.
    * - ``sfd_sync`` and ``sfd_found`` at one edge, in sweep
      - Both ignored, and the dropped-frame flag is set.
@@ -433,16 +533,30 @@ Requests that meet
      - Ignored, and the dropped-frame flag is set.
    * - ``sfd_sync`` when the stop rule or the end of the drain falls on the same edge
      - Restart.
+   * - ``sfd_sync`` at the edge at which the sweep ends
+     - Ignored, and the dropped-frame flag is set. ``res_done`` rises.
    * - A result read in flight when a start is accepted
      - It completes with its fixed latency. A read sampled at the start edge E, where ``res_done`` is still 1,
        returns the old results with ``res_valid`` high, because symbol 0 of the new frame never reads port A.
        A read sampled at E + 1 or later returns zeros with ``res_valid`` low.
-   * - A result read during the sweep, when the correlator owns port A
-     - Zeros with ``res_valid`` low, at the fixed latency.
-   * - Reads on consecutive cycles
-     - Each is answered in order, five cycles after it was driven.
+   * - A result read during the sweep, when the correlator owns port A and writes port B
+     - Zeros with ``res_valid`` low, at the fixed latency. A read sampled at the edge at which ``res_done``
+       rises still returns zeros, and a read at the next edge returns the results.
+   * - ``res_rd`` held high, or reads on consecutive cycles
+     - Every edge that samples ``res_rd`` high is one read with the address sampled at that edge. Each is
+       answered in order, five cycles after it was driven.
+   * - A status read on the edge of an event
+     - The status word carries the fields held just before edge 5 of the read, so a field that changes at
+       or before edge 4 of the read shows its new value.
+   * - A read and a write of one SRAM address in one cycle
+     - Never issued. The fold writes a word three cycles after reading it and reads it again 127 beats later,
+       the sweep reads the lower half and writes the upper half, and result reads leave port B idle. The
+       macro has no conflict handling, so the data would be undefined. Assertions check this in every bench
+       run.
    * - A result read in flight when ``rst_n`` asserts
      - Lost. Every output is 0 from the assertion.
-   * - ``ring_rst_n`` within a few ``clk`` cycles of an accepted load
-     - Either outcome of the reset table can occur. The active configuration holds the old or the new
-       values in full, never a mix.
+   * - ``rst_n`` alone during a frame or a sweep
+     - The frame is abandoned and the state returns to idle. The SRAMs keep what was written, but no result
+       can be read until a new sweep has ended.
+   * - ``ring_rst_n`` alone during a frame
+     - The frame runs on with the configuration it copied at its start.

@@ -33,8 +33,8 @@ Data flow
    * - ``cir_rotator_lane`` (x8)
      - Sine and cosine table, complex multiply and rounding to 7-bit I and Q.
    * - ``cir_permute``
-     - Lane-to-bank rotation of the eight rotated samples (14 bits each). It is placed centrally so that
-       every bank receives only its own 14 bits.
+     - Lane-to-bank rotation of the eight rotated samples (14 bits each), registered once before the
+       banks, so that every bank receives only its own 14 bits.
    * - ``cir_fold_bank`` (x8)
      - Read-modify-write with 16-bit saturating I and Q, and the frequency loop term of its bank's sample.
    * - ``cir_freq_loop``
@@ -47,9 +47,10 @@ Data flow
      - Rotating code register, G rows of eight lag accumulators, rounding shift, saturation and write-back
        permute.
    * - ``cir_peak``
-     - Running maximum of the result magnitude.
+     - Running maximum of the result magnitude, and the I and Q of the peak from a read-back of its word.
    * - ``cir_result_port``
-     - Five-stage read pipeline and the status word.
+     - Five-stage read pipeline, which returns a result word or the status word that ``nakara_cir``
+       assembles.
    * - ``cir_ring``, ``cir_config``
      - Shift chain and hold register on ``ring_clk``, the request and acknowledge handshake, and the active
        configuration on ``clk``.
@@ -137,10 +138,14 @@ they wrap past word 126. Words 127 and 255 are never written. A bank word holds 
 bits [31:16], each 16-bit signed.
 
 Symbol 0 of a frame writes every tap as the rotated sample sign-extended to 16 bits and reads nothing. Every
-later symbol reads the stored word on port A and writes sat16(stored + r) for I and Q on port B three or four
-cycles after the read, where sat16 clamps to -32,768 to 32,767. Word w is read again 127 beats later, so
-the two ports never meet on one address. On a restart, fold reads and writes of the old frame that are still
-in the pipeline are discarded.
+later symbol reads the stored word on port A and writes sat16(stored + r) for I and Q on port B, where sat16
+clamps to -32,768 to 32,767. The write reaches the banks three cycles after the read. Word w is read again
+127 beats later, so the two ports never meet on one address.
+
+On a restart the fold pipeline is cleared at the edge after the start edge E. Accesses of the old frame that
+were already issued still reach the banks, which is at most one write at edge E + 1 and reads at edges E + 1
+and E + 2, all in the lower half. Symbol 0 of the new frame rewrites every tap before symbol 1 reads one, so
+these accesses leave no trace.
 
 Fold saturation cannot be reached. Even at the 7-bit extremes, 512 symbols span only -32,768 to 32,256. It
 is kept because the customer's requirements ask for it, and its branches carry a coverage exclusion that
@@ -194,35 +199,37 @@ Each result is R = sat16((C + h) >>> sh), where sh is the 3-bit result shift of 
 h = 2\ :sup:`sh-1` for sh >= 1, else 0. This rounds half up and then saturates to 16 bits. Result
 saturation is reachable.
 
-A pass is 127 reads plus fill and drain, about 136 cycles. From the start of the sweep to ``res_done`` the
-sweep must take at most 140 ceil(127 / G) cycles.
+A pass issues its 127 reads on consecutive cycles, and G - 1 idle cycles separate two passes, so the
+write-out of one pass overlaps the reads of the next. After the last write the peak word is read back (see
+`Peak`_). Counted from the edge that samples ``sfd_found`` in wait to the first edge at which ``res_done``
+is high, a sweep takes 126 ceil(127 / G) + 148 cycles. The bound is 140 ceil(127 / G) cycles.
 
 .. list-table::
    :header-rows: 1
 
    * - G
      - Passes
-     - Sweep at 136 cycles a pass
-     - Bound at 140 cycles a pass
+     - Sweep
+     - Bound
    * - 2
      - 64
-     - 8,704 cycles (61.0 us)
+     - 8,212 cycles (57.6 us)
      - 8,960 cycles
    * - 3
      - 43
-     - 5,848 cycles (41.0 us)
+     - 5,566 cycles (39.0 us)
      - 6,020 cycles
    * - 4
      - 32
-     - 4,352 cycles (30.5 us)
+     - 4,180 cycles (29.3 us)
      - 4,480 cycles
    * - 5
      - 26
-     - 3,536 cycles (24.8 us)
+     - 3,424 cycles (24.0 us)
      - 3,640 cycles
    * - 6
      - 22
-     - 2,992 cycles (21.0 us)
+     - 2,920 cycles (20.5 us)
      - 3,080 cycles
 
 Every value is inside the firmware's 100 us, which is the specification's limit of 14,262 cycles.
@@ -234,13 +241,18 @@ The magnitude of a result is M = \|R\ :sub:`I`\| + \|R\ :sub:`Q`\|, kept in 17 b
 65,536. The peak is the lag with the largest M over all 1,016 lags, and the lowest lag wins a tie. The peak
 fields are cleared at an accepted start.
 
+The search keeps only the lag and M, which follow the running maximum during the sweep. Once the last word
+has passed the search, the correlator reads the peak word back on port A and takes R\ :sub:`I` and
+R\ :sub:`Q` of the peak from it. ``res_done`` rises at the edge that stores them.
+
 Frame control
 -------------
 
 ``cir_control`` has six states: idle, accumulate, drain, wait, sweep and done. ``rst_n`` puts it in idle.
-Every strobe is judged by the state in force at the edge that samples it. A start accepted at edge E puts
-the block in accumulate for every later edge, while ``res_done`` and the status fields show the change from
-edge E + 1 because the strobes are registered at the pins.
+Every strobe is judged by the state in force at the edge that samples it, because the strobes go from the
+pins through a few gates straight into the state register. A start accepted at edge E puts the block in
+accumulate for every later edge. ``res_done`` and the status fields are register outputs updated at edge E,
+so they show the change from edge E + 1.
 
 .. list-table::
    :header-rows: 1
@@ -261,10 +273,10 @@ edge E + 1 because the strobes are registered at the pins.
      - stop rule met
      - drain
    * - drain
-     - last fold write issued, ``sfd_found`` recorded
+     - fold and loop settled, ``sfd_found`` recorded
      - sweep
    * - drain
-     - last fold write issued, ``sfd_found`` not recorded
+     - fold and loop settled, ``sfd_found`` not recorded
      - wait
    * - wait
      - ``sfd_found`` recorded
@@ -274,15 +286,17 @@ edge E + 1 because the strobes are registered at the pins.
      - done
    * - sweep
      - ``sfd_sync``
-     - sweep, dropped-frame flag set
+     - sweep (done if the sweep ends at that edge), dropped-frame flag set
    * - done
      - ``sfd_sync``
      - accumulate (start), ``res_done`` falls
 
-A restart takes precedence over every other event at the same edge. ``sfd_found`` is recorded only in
-accumulate, drain and wait, and an accepted start clears the record. The configuration can be invalid only
-in idle, because only ``rst_n`` clears it and ``rst_n`` also returns the state to idle. The outcome of
-every strobe in every state, as you see it at the ports, is tabled in the interface specification.
+The fold and loop have settled seven cycles after the last fold write, by which time the frequency update
+of the last symbol is also done. A restart takes precedence over every other event at the same edge.
+``sfd_found`` is recorded only in accumulate, drain and wait, and an accepted start clears the record. The
+configuration can be invalid only in idle, because only ``rst_n`` clears it and ``rst_n`` also returns the
+state to idle. The outcome of every strobe in every state, as you see it at the ports, is tabled in the
+interface specification.
 
 Register ring and handshake
 ---------------------------
@@ -296,13 +310,18 @@ configuration share one field map.
 request is pending. A request is pending while the request is high or the acknowledge is still seen high on
 the ring side. The hold register has no reset and never changes while a request is pending, so a load in
 that time is refused and sets the load-refused flag. That flag is synchronized into the status word, and the
-firmware must load again when it reads it set.
+firmware must load again when it reads it set. Note that the hold register is clocked by every
+``ring_load`` that finds no request pending, even while ``ring_rst_n`` holds the rest of the ring in reset,
+and then takes the cleared chain.
 
 The handshake is four-phase through two-flop ``cir_sync`` synchronizers. When the ``clk`` side sees the
-request high and its acknowledge low, it copies the hold register into the active configuration, sets
-configuration valid and raises the acknowledge. The ring side drops the request when it sees the
-acknowledge, and the ``clk`` side drops the acknowledge when it sees the request low. The ring side's
-acknowledge synchronizer has no reset, so it shows the true level as soon as ``ring_rst_n`` ends.
+request high and its acknowledge low, it raises the acknowledge and sets configuration valid, and at the
+next edge it copies the hold register into the active configuration. The copy is one edge late because the
+frame copy is taken one edge after the start, so a start accepted at the edge that raises the acknowledge
+still takes the old configuration. The ring side drops the request when it sees the acknowledge, and the
+``clk`` side drops the acknowledge when it sees the request low. With ``clk`` at 7.011 ns and ``ring_clk``
+at 40 ns, a load sampled at any of the five ``ring_clk`` edges after an accepted load is refused. The ring
+side's acknowledge synchronizer has no reset, so it shows the true level as soon as ``ring_rst_n`` ends.
 
 After ``rst_n`` the ``clk`` side raises ``need``, which is synchronized into the ring domain. When the ring
 side sees ``need`` high, its valid flag set and no request pending, it raises a request by itself. ``need``
@@ -343,10 +362,81 @@ The flow inserts full scan with nine chains. Chains 0 to 7 run on ``clk`` and ch
 ``scan_in[8:0]`` and ``scan_out[8:0]``. The RTL leaves ``scan_in`` unused and ties ``scan_out`` to 0. In
 ``scan_mode`` every reset synchronizer is bypassed, so the reset pin drives the internal reset directly.
 
-``cir_clock_gate`` wraps ``sg13g2_slgcp_1``, and its test enable comes from ``scan_en``. Clock gates cover the
-rotator and fold pipeline, the lag rows, the result port registers, the configuration registers and the
-read-data registers. The read-data registers serve the fold, the correlator and the result port, so their
-enable is the OR of all three.
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is a ``cir_clock_gate``, which wraps the latch-based ``sg13g2_slgcp_1``. Its test enable
+``SCE`` is driven by ``scan_en`` in every gate, so in ``shift`` every gate is open, and in ``func`` (with
+``scan_en`` low) each gate passes the clock only in cycles where its enable was high. The RTL has 37 + G
+gates, 39 at G = 2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 32
+
+   * - Gate
+     - Clock
+     - Enable
+     - Registers gated
+   * - ``u_ring.u_chain_gate``
+     - ``ring_clk``
+     - ``ring_shift``
+     - shift chain
+   * - ``u_ring.u_hold_gate``
+     - ``ring_clk``
+     - a load that finds no request pending
+     - hold register
+   * - ``u_config.u_active_gate``
+     - ``clk``
+     - one edge after a copy
+     - active configuration
+   * - ``u_control.u_copy_gate``
+     - ``clk``
+     - cycle after an accepted start
+     - frame copy of the length and the kp, ki and result shifts
+   * - ``u_fold_path``: ``u_main_gate``, eight lane gates and eight bank gates, on one enable
+     - ``clk``
+     - cycle after a start, a frame accumulating, or a word, access or loop update in flight
+     - input, NCO, pipeline tags, permute, fold port registers and frequency loop; rotator lanes; fold
+       banks
+   * - ``g_bank[0:7].u_read_gate``
+     - ``clk``
+     - port A enabled in the cycle before, by the fold, the correlator or the result port
+     - read-data register of the bank
+   * - ``u_correlator.u_code_gate``
+     - ``clk``
+     - cycle after a start, or a row step
+     - rotating code register and the rows' code decode
+   * - ``u_correlator.u_broadcast_gate``
+     - ``clk``
+     - a swept word or the peak word in the read-data registers
+     - broadcast register
+   * - ``u_correlator.u_row_input_gate``
+     - ``clk``
+     - a swept word in the broadcast register
+     - row input register
+   * - ``u_correlator.g_row[0:G-1].u_row.u_row_gate``
+     - ``clk``
+     - a row step
+     - lag accumulators of the row
+   * - ``u_correlator.u_select_gate``, ``u_correlator.u_write_gate``
+     - ``clk``
+     - write-out of a row, then its select stage
+     - selected sums, then the write data and address
+   * - ``u_peak.u_tree_gate``
+     - ``clk``
+     - a word in the compare tree
+     - magnitude keys and compare tree
+   * - ``u_result_port.u_address_gate``
+     - ``clk``
+     - ``res_rd``
+     - read address register
+   * - ``u_result_port.u_output_gate``
+     - ``clk``
+     - an answer due at edge 5 of its read, or ``res_valid`` high (to return to zeros)
+     - ``res_data``
+
+The flow keeps every gate, and the final netlist of run 09 holds the same 39.
 
 SRAM use
 --------
@@ -357,8 +447,10 @@ writes. The unused pins are tied as follows:
 - Port A: ``A_WEN``, ``A_DIN`` and ``A_BM`` at 0, ``A_MEN`` driven with ``A_REN``.
 - Port B: ``B_REN`` at 0, ``B_BM`` at all ones, ``B_MEN`` driven with ``B_WEN``.
 - Both ports: every BIST pin at 0, ``A_DLY`` and ``B_DLY`` at 1.
+- ``A_CLK`` and ``B_CLK`` on ``clk``. The flow moves both to a clock branch of their own (see `Clock
+  tree`_).
 
-All banks share one address on each port, and each port has exactly one requester in any cycle.
+All banks share one address on each port, and each port has at most one requester in any cycle.
 
 .. list-table::
    :header-rows: 1
@@ -379,20 +471,30 @@ All banks share one address on each port, and each port has exactly one requeste
      - none
      - none
 
-Assertions in ``nakara_cir`` check in every cycle of every bench run that each port has at most one
-requester and that the two ports never access the same address.
+Port A serves its requesters through the registered OR of their enables and addresses, and port B takes
+the OR of the fold's and the correlator's write registers, so nothing arbitrates between requesters and
+the states alone keep them apart. Across a start, accesses of the old frame can still arrive (see `Fold`_),
+and a result read sampled at the start edge in done still uses port A, which symbol 0 of the new frame
+leaves free.
+
+The two ports never access one address in the same cycle. The fold writes word w three cycles after it
+reads it and reads it again no sooner than 127 cycles later, and the correlator reads the lower half while
+it writes the upper half. The macro has no conflict handling, so a read and a write of one address in one
+cycle would return undefined data. The RTL never issues one, and assertions in ``nakara_cir`` check in every
+cycle of every bench run that each port has at most one requester and that the two ports never access the
+same address.
 
 Result port pipeline
 --------------------
 
-A read passes five registers, placed along the data flow:
+A read passes five registers, planned along the data flow:
 
 .. list-table::
    :header-rows: 1
 
    * - Edge after ``res_rd`` is driven
      - Stage
-     - Place
+     - Planned place
    * - 1
      - address register
      - east edge
@@ -409,7 +511,9 @@ A read passes five registers, placed along the data flow:
      - unpermute and output register
      - east edge
 
-The latency is the same in every state. What a read returns in each state is specified in the interface specification.
+No region holds these registers, and in run 09 the placer put some of them a few hundred microns from the
+planned place, with the read path still meeting setup. The latency is the same in every state. What a read
+returns in each state is specified in the interface specification.
 
 Floorplan
 ---------
@@ -417,53 +521,39 @@ Floorplan
 Outline
 ~~~~~~~
 
-The outline is a 1.25:1 rectangle less a north-east keep-out of 22% of the width by 28% of the height. The
-keep-out is for the chip's trim fuse bank and takes no cells, signal routing or power grid. The starting
-utilization U is 46%, counted by the project's own floorplan check as synthesized cell area with scan
-flops plus macro area, over the core area outside the keep-out. The outline is fixed at RTL freeze.
+The outline is a 1.25:1 rectangle less a north-east keep-out of 22% of the die's width by 28% of its
+height. The keep-out is for the chip's trim fuse bank and takes no cells, rows, signal routing or power grid.
+The die is sized so that the synthesized cell area with scan flops plus the macro area fills 46% of the core
+area outside the keep-out, which is the utilization that the own floorplan check holds. The outline is
+fixed at RTL freeze.
 
-With a core of width W = 1.25 H, the area outside the keep-out is (1 - 0.22 x 0.28) W H = 0.9384 W H, so
+The flow's die-size step, which runs before the floorplan, takes a die of width W = 1.25 H, a core margin
+of 9.6 um on the west and east and 11.34 um on the south and north, and the keep-out measured from the die's
+corner. It solves
 
-- H = sqrt((A\ :sub:`cells` + A\ :sub:`macros`) / (0.46 x 0.9384 x 1.25))
-- W = 1.25 H
+- (W - 19.2 um) (H - 22.68 um) - (0.22 W - 9.6 um) (0.28 H - 11.34 um) = (A\ :sub:`cells` +
+  A\ :sub:`macros`) / 0.46
 
-The eight macros take 8 x 702.83 um x 136.97 um = 0.770 mm\ :sup:`2`. The derivation takes the core as the
-die, and the core margin that the floorplan script sets is added around it.
+for H by bisection and rounds the core up to whole sites (0.48 um) and rows (3.78 um). The floorplan script
+then moves the keep-out's west and south edges outward onto the site and row grid. The eight macros take
+8 x 702.83 um x 136.97 um = 0.770 mm\ :sup:`2`.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Cell area
-     - Die (W x H)
-     - Keep-out (wide x tall)
-     - North-row clearance
-     - Band height
-   * - 0.42 mm\ :sup:`2`
-     - 1.856 x 1.485 mm
-     - 408 x 416 um
-     - 22 um
-     - 429 um
-   * - 0.60 mm\ :sup:`2`
-     - 1.992 x 1.593 mm
-     - 438 x 446 um
-     - 128 um
-     - 483 um
-
-Sign-off's ``utilisation_pct`` counts the whole core, so at the same contents it reads 46% x 0.9384, about
-43%.
+Sign-off's ``utilisation_pct`` counts the whole core, and the keep-out takes 6% of it, so at the same
+contents it reads about 43%.
 
 Macro rows
 ~~~~~~~~~~
 
 Each SRAM is 702.83 um by 136.97 um. Every signal pin sits on one long edge on Metal2 (the south edge in
-R0), and the supply straps are on Metal4. The macros block Metal1 to Metal4 and Metal5 carries the grid, so
-every pin edge must face open logic area. The macros are placed in three rows:
+R0), and the supply straps are vertical on Metal4. The macros block Metal1 to Metal4 and Metal5 carries the
+grid, so every pin edge must face open logic area. The macro script places the banks in three rows and fixes
+them:
 
 .. list-table::
    :header-rows: 1
 
    * - Row
-     - Banks
+     - Banks, west to east
      - Place
      - Pins face
      - Orientation
@@ -474,44 +564,54 @@ every pin edge must face open logic area. The macros are placed in three rows:
      - R0
    * - center bar, upper
      - 4, 5
-     - mid-height, back to back with the lower half
+     - lower edge on the die's center line
      - north band
      - MX
    * - center bar, lower
      - 2, 3
-     - mid-height
+     - upper edge on the die's center line
      - south band
      - R0
    * - south
      - 0, 1
-     - flush with the south and west core edges
+     - abutted, flush with the south and west core edges
      - south band
      - MX
 
-Every macro has a halo of 20 um. The band between two rows is H / 2 - 2 x 136.97 um - 2 x 20 um tall, so
-every pin edge faces an open band and no pin channel is needed. The center bar is split into a west and an
-east column by a gap of about 200 um at the die's center. The unpermute and the correlator input register
-sit in that gap, where both bands meet. The lag rows and the result port fill the east ends of the bands
-under the keep-out, and the input, rotator and permute fill the west ends.
+The center line is the die's mid-height rounded down to the row grid. The bar is split into a west column
+(banks 2 and 4) and an east column (banks 3 and 5) by a gap of 200 um, plus site rounding, centered on the
+die. Every bank has a halo of 20 um, in which the rows are cut, so no cell sits there. Each pin edge faces
+an open band, and no pin channel is needed. No region holds any logic, and the timing-driven placer puts
+every cell. In run 09 it put the input and the rotator lanes at the west end, the permute west of the gap,
+and the lag rows, the broadcast register, the unpermute selects and the result port at the east end, below
+the keep-out.
 
-The abutted north row and its halo end 2 x 702.83 + 20 = 1,426 um from the west core edge, while the
-keep-out begins at 0.78 W. The north row therefore clears the keep-out for any core width of 1,828 um or
-more. If the final width is smaller, the north-east bank moves and the bar shifts to keep a band in front of
-it.
+The abutted north row ends 2 x 702.83 um from the west core edge. The macro script measures its clearance
+to the keep-out and stops with an error when it is less than the 20 um halo.
 
 Pins
 ~~~~
 
-The sample input is on the west edge, in front of the bands. The result port is on the lower east edge
-below the keep-out, which offers 0.72 H (1,069 um or more). Its 267 pins on Metal3 need about 510 um there at
-four tracks (1.92 um) a pin. The
-delimiter, the ring, the test pins and the clocks and resets are on the south edge, east of the south
-macro row.
+The floorplan script places every signal pin from the committed pin order. Each group is spread evenly
+between two fractions of its edge's length, counted from the south or west end. Pins on the west and east
+edges are on Metal3, pins on the south edge on Metal2, and no pin is on the north edge. The supply pins are
+the TopMetal1 straps (see `Power grid`_).
 
-Measured figures
-~~~~~~~~~~~~~~~~
+- The sample input (65 pins) is on the west edge from 0.30 to 0.70 of its height, facing the open area west
+  of the center bar where both bands meet.
+- The result port (266 pins) is on the lower east edge below the keep-out: ``res_rd`` and ``res_addr``
+  from 0.04 to 0.06 of its height, and ``res_valid``, ``res_done`` and ``res_data`` from 0.07 to 0.56,
+  about 3.2 um apart.
+- The delimiter, the clocks and resets, the ring and the test pins (40 pins) are on the south edge from
+  0.800 to 0.980 of its width, east of the south macro row.
 
-The figures below come from the synthesis and floorplan of commit ``d8f2862`` (runs 01 and 03 in runs/).
+The order of every pin is tabled in the integration notes, section Pins.
+
+Delivered outline
+~~~~~~~~~~~~~~~~~
+
+The RTL is frozen at the state of commit ``d8f2862``, the last commit that changed ``rtl/``. The figures
+below come from its synthesis and floorplan, except the last row.
 
 .. list-table::
    :header-rows: 1
@@ -524,14 +624,22 @@ The figures below come from the synthesis and floorplan of commit ``d8f2862`` (r
      - 39,860
    * - Flip-flops
      - 6,190
-   * - Cell area with scan flops
-     - 0.723 mm2
-   * - Core W x H
-     - 2082.72 x 1659.42 um
-   * - Die W x H
+   * - Cell area, without and with scan flops
+     - 633,097 and 722,946 um\ :sup:`2`
+   * - Macro area
+     - 770,133 um\ :sup:`2`
+   * - Die, width x height
      - 2101.92 x 1682.10 um
-   * - Keep-out, wide x tall
-     - 462.72 x 472.50 um
+   * - Core, width x height
+     - 2082.72 x 1659.42 um, from (9.60, 11.34) um
+   * - Keep-out, width x height
+     - 462.72 x 472.50 um, from (1639.20, 1209.60) um to the north-east corner
+   * - Bank rows, lower edges
+     - south 11.34 um, bar 702.19 and 839.16 um, north 1533.79 um
+   * - Bar columns, west edges
+     - 247.68 and 1151.04 um (gap 200.53 um)
+   * - Bands between the macro edges
+     - south 553.88 um, north 557.66 um
    * - North-row clearance to the keep-out
      - 223.94 um
    * - Utilization outside the keep-out (own check)
@@ -539,60 +647,82 @@ The figures below come from the synthesis and floorplan of commit ``d8f2862`` (r
    * - Sign-off ``utilisation_pct`` of the routed block (run 07)
      - 47.8%
 
-RTL freeze
-~~~~~~~~~~
-
-The RTL is frozen at the state of commit ``d8f2862``, the last commit that changed ``rtl/``. The frozen RTL
-synthesizes to 39,860 cells and 633,097 um2 of logic, or 722,946 um2 with scan flops, beside 770,133 um2 of
-macros. At 46% utilization that gives the outline below, which is the one delivered.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - Die, width x height
-     - 2101.92 x 1682.10 um
-   * - Core, width x height
-     - 2082.72 x 1659.42 um
-   * - Keep-out, width x height
-     - 462.72 x 472.50 um, from (1639.20, 1209.60) um to the north-east corner
-
 After the freeze, an RTL change needs a reason from a report, a review or a failing test, and the outline
 is derived again from the new synthesis.
 
 Power grid
 ----------
 
-The grid uses Metal1 rails along the cell rows, Metal5 straps that run horizontally across the macros and
-connect to their vertical Metal4 straps, and vertical TopMetal1 straps, which are the block's supply pins.
-TopMetal2 is left to the chip. Rows, rails, straps, fill and IR-drop feed points all end at the keep-out
-boundary, because the chip's fuse bank has metal of its own in that corner. A placement or routing blockage
-does not stop power straps, so the power grid script cuts them out itself and the own floorplan check looks
-for grid shapes in the corner. The delivered LEF describes the outline without the corner.
+The grid uses Metal1 rails 0.44 um wide along the cell rows, Metal5 straps 2.2 um wide at a 20 um pitch that
+run horizontally across each bank and connect to its vertical Metal4 straps, and vertical TopMetal1 straps
+2.2 um wide at a 75.6 um pitch, which are the block's supply pins. The rails connect to TopMetal1, and
+TopMetal1 connects to Metal5 over the banks. TopMetal2 is left to the chip.
+
+Rows, rails, straps, fill and IR-drop feed points all end at the keep-out boundary, because the chip's fuse
+bank has metal of its own in that corner. The floorplan script puts a placement blockage and routing
+obstructions on Metal1 to TopMetal1 over the keep-out, and the grid generator stops the straps at the
+obstructions. The rows end one site short of the keep-out, and the row just below it is trimmed as well,
+because a row's rail straddles its top edge. The own floorplan check looks for grid shapes in the corner,
+and a GDS check looks for any shape there. The delivered LEF gives the outline without the corner on its
+``OVERLAP`` layer.
 
 Static IR drop must stay under 3% per rail. It is measured from feed points where the chip's TopMetal2 straps
 are assumed to cross the TopMetal1 straps, at the pitch stated in the integration notes. The 3% is the
 block's share, because the chip's own drop down to those crossings adds to it.
+
+Clock tree
+----------
+
+The flow builds the ``clk`` tree in three steps, and ``ring_clk`` gets its tree in the same run.
+
+1. Before the tree, both clock pins of every bank (16 pins) are moved from ``clk`` to a net of their own, so
+   that the tree builder balances only the registers and the clock gates.
+2. The tree builder builds both trees with clusters of 8 sinks and buffers every 100 um. Its own repair
+   after the tree is skipped.
+3. After the tree, a script splits the clock nets that cross a macro row, hangs the banks on a branch of
+   their own, and then repairs setup and hold.
+
+A clock net is split when its driver is a tree buffer (a clock or delay buffer) and a bank lies between the
+driver and some of its sinks. The tree builder puts branch points inside the center bar, and legalizing
+moves them to one edge of it, from which they reach the far sinks round the bar. A copy of the driver is
+placed at the center of the far sinks and drives them. It is fed from the driver's input net, or from the
+driver's output when the input net already has 8 loads. The split took the clock-pin slew at the typical
+corner from 419 ps in run 06 to 90.6 ps in run 07.
+
+The bank branch has one ``sg13g2_buf_16`` at the die center, one ``sg13g2_buf_8`` for each pair of banks
+that face the same band, and one ``sg13g2_buf_4`` 25 um in front of each bank's clock pins, which drives
+``A_CLK`` and ``B_CLK``. Pairs are formed nearest first, which pairs the two banks of each row. The
+branch is first hung on the ``clk`` port net. The script then measures how far the banks' clock leads the
+mean register at the slow corner. When the lead exceeds the 1.2 ns target by more than 0.05 ns, the branch
+is moved to the tree net whose arrival comes closest to taking up the excess, with a small penalty for
+distance from the die center. Only nets that are reached from the port through buffers alone and have fewer
+than 8 loads qualify, because a net behind a clock gate would stop the banks.
+
+The 1.2 ns target covers the banks' 1.03 ns input hold less a fold register's 0.32 ns clock-to-output with
+margin, and gives the read path the same time. In run 07 the lead was 1.615 ns on the port net, 1.323 ns
+after the move and 1.453 ns after routing, which is over the target. The latency of the registers and the
+port skew are given in the integration notes, section Results.
 
 Timing that shapes the RTL
 --------------------------
 
 The SRAM clock-to-data time is 5.3 to 5.5 ns at the slow corner. Against 7.011 ns less 0.24 ns of
 uncertainty and 5% derate, 7.011 - 0.24 - 1.05 x 5.5 = 1.0 ns remain for the wire and the setup of the next
-register. The read data therefore goes straight into a register at the bank's pins with no logic in between.
+register, before the banks' clock lead is added. The read data therefore goes straight into a read-data
+register of its own bank with no logic in between.
 
 The SRAM input hold time is 1.03 ns at the slow corner and 0.40 ns at the fast corner on the data pins, and
 0.85 and 0.34 ns on the address pins. About 420 inputs switch (addresses, enables and port B data). The
-clock tree must bring the macro clock earlier than the clock of the registers that drive it, by an amount
-sized from 1.03 ns plus the hold uncertainty. That advance also helps the read path. Where the advance
-cannot be built, hold buffers on those inputs must be budgeted in the area.
+banks' clock therefore arrives ahead of the clock of the registers that drive them, as described under
+`Clock tree`_.
 
 The result port's fixed latency leaves one whole cycle for the unpermute and its wire from the read-data
 registers to the east-edge output register. The broadcast of eight samples to every lag row and the
 eight-lane sum of the frequency loop also cross the center, and both are pipelined because their latency is
-free. Every port register sits at its pin, because the port budgets leave 3.17 ns inside the block for the
-sample and delimiter inputs, 3.57 ns for the result port inputs and 3.27 ns for its outputs.
+free. Every input on ``clk`` goes straight into a register or a clock-gate enable, and every output comes
+from a register, because the port budgets leave 3.17 ns inside the block for the sample and delimiter
+inputs, 3.57 ns for the result port inputs and 3.27 ns for its outputs. The exceptions are ``sfd_sync`` and
+``sfd_found``, which pass a few gates of the state decode before their registers, within the same 3.17 ns.
 
 Size
 ----
@@ -618,8 +748,8 @@ Verification
 The NumPy reference model (``model/nakara_model.py``) comes before the RTL and is bit-exact at the ports. It
 knows beats, never cycles, and its self-test checks it against small independent computations.
 
-The self-checking testbench is written from this specification and the interface specification by someone other than
-the RTL's author. It checks every result and status word against the model. It has eight runs, which
+The self-checking testbench is written from this specification and the interface specification, not from
+the RTL. It checks every result and status word against the model. It has eight runs, which
 together take under 40 seconds, and it holds one instance of the design at the chosen ``LAG_ROWS``.
 
 .. list-table::
