@@ -141,6 +141,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 # Repair on the routed database (flow/eco_repair.tcl), with the routed wires extracted,
 # then route the changed nets again
 export CIR_ECO_HOLD_MARGIN = 0.03
+# Route again only the nets whose pins changed or moved ('changed'), or every net on a bank
+# pin or a port as well ('edges')
+export CIR_ECO_REROUTE = changed
 
 # Fill without decap cells, which break Metal1 spacing here
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -24,35 +24,64 @@ foreach corner $::env(CORNERS) {
 }
 summary "read back for repair"
 
+# Nets within the stage's margins of a slew or capacitance limit on the extracted wires.
+# report_check_types lists the pins nearest their limits, met or not, at every corner.
+proc near_limit_nets {count} {
+  # The body runs in with_output_to_variable's own scope: pass the count in the command
+  with_output_to_variable text [list report_check_types -max_slew -max_capacitance -max_count $count]
+  set nets {}
+  set margin ""
+  set listed 0
+  foreach line [split $text "\n"] {
+    if {[regexp -nocase {^\s*max slew} $line]} {
+      set margin $::env(SLEW_MARGIN)
+      continue
+    }
+    if {[regexp -nocase {^\s*max capacitance} $line]} {
+      set margin $::env(CAP_MARGIN)
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((VIOLATED|MET)\)} $line -> name limit value]} {
+      continue
+    }
+    if {$margin eq ""} {
+      error "eco_repair: a check line before any section heading: $line"
+    }
+    incr listed
+    if {$value <= $limit * (1.0 - $margin / 100.0)} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] == 1} {
+      dict set nets [get_full_name $net] $net
+    }
+  }
+  if {$listed == 0} {
+    error "eco_repair: report_check_types listed no slew or capacitance pin"
+  }
+  return $nets
+}
+set near [near_limit_nets 2000]
+puts $::eco_report "[dict size $near] nets within the margins of a slew or capacitance limit on the extracted wires"
+
 set before_pins [net_pins]
 set before_insts [instances]
 
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 
-# Buffer at its driver every net that is still over a slew or capacitance limit.
-# repair_design plans buffers on the net's Steiner tree, and where the driver and its load
-# lie on either side of the center bar it sees a straight 470 um wire that meets the
-# limit, while the route goes round the bar (1.4 mm, 3 ns of slew from an xnor2_1 that has
-# no larger size). A strong buffer beside the driver takes the whole route.
-with_output_to_variable violations {report_check_types -max_slew -max_capacitance -violators}
-set leftover {}
-foreach line [split $violations "\n"] {
-  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
-    continue
-  }
-  set pin [get_pins -quiet $name]
-  if {[llength $pin] != 1} {
-    continue
-  }
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] == 1} {
-    dict set leftover [get_full_name $net] $net
-  }
-}
+# Buffer at its driver every net that the extracted wires put within the margins of a slew
+# or capacitance limit, before repair_design, which plans on Steiner trees from the
+# placement: where the driver and its load lie on either side of the center bar it sees a
+# straight 470 um wire that meets the limit, while the route goes round the bar (1.4 mm,
+# 3 ns of slew from an xnor2_1 that has no larger size). A strong buffer beside the driver
+# takes the whole route.
 set round $::env(CIR_ECO_ROUND)
 set buffered 0
-dict for {name timing_net} $leftover {
+dict for {name timing_net} $near {
   set net [sta::sta_to_db_net $timing_net]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
     continue
@@ -63,7 +92,8 @@ dict for {name timing_net} $leftover {
       set driver $term
     }
   }
-  if {$driver eq "NULL"} {
+  # A driver as strong as the buffer gains nothing from it
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}} {
     continue
   }
   lassign [$driver getAvgXY] - x y
@@ -74,6 +104,7 @@ dict for {name timing_net} $leftover {
   incr buffered
 }
 puts "eco_repair: $buffered nets buffered at their drivers"
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $::env(CIR_ECO_HOLD_MARGIN) -verbose
 
@@ -108,22 +139,28 @@ foreach net [$block getNets] {
   incr changed
 }
 
-# Take the wires off every net on a bank pin or a port too. Read back from the database,
-# their off-grid pin jogs stop the router (DRT-1010, non-orthogonal wire).
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
-    continue
-  }
-  set edge [expr {[llength [$net getBTerms]] > 0}]
-  foreach term [$net getITerms] {
-    if {[[[$term getInst] getMaster] isBlock]} {
-      set edge 1
+# Where CIR_ECO_REROUTE is 'edges', take the wires off every net on a bank pin or a port too
+# (an earlier round stopped the router on their off-grid pin jogs read back from the
+# database, DRT-1010). Routing those 3,000 nets again moves the result by tens of
+# picoseconds, so by default only the nets whose pins changed or moved are routed again.
+if {$::env(CIR_ECO_REROUTE) eq "edges"} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set edge [expr {[llength [$net getBTerms]] > 0}]
+    foreach term [$net getITerms] {
+      if {[[[$term getInst] getMaster] isBlock]} {
+        set edge 1
+      }
+    }
+    if {$edge} {
+      odb::dbWire_destroy [$net getWire]
+      incr changed
     }
   }
-  if {$edge} {
-    odb::dbWire_destroy [$net getWire]
-    incr changed
-  }
+} elseif {$::env(CIR_ECO_REROUTE) ne "changed"} {
+  error "eco_repair: CIR_ECO_REROUTE is '$::env(CIR_ECO_REROUTE)', not 'changed' or 'edges'"
 }
 set added [expr {[llength [$block getInsts]] - [dict size $before_insts]}]
 puts $::eco_report "$added cells added, $changed nets rerouted"

@@ -72,6 +72,7 @@ ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/nakara_cir/eco
 ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/nakara_cir
 ECO = $(ORFS) FLOW_VARIANT=eco
 ECO_EXTRACT = $(ECO) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_extract.tcl
+CIR_ECO_ROUNDS = 3
 
 flow-eco:
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_OBJECTS)/eco
@@ -84,13 +85,16 @@ flow-eco:
 	  $(ECO) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco
 	CIR_ECO_INPUT=5_2_route.odb CIR_ECO_SPEF=5_2_eco_after CIR_ECO_LABEL="after repair" \
 	  $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_check
-	# Repair once more, on the first round's extraction, where anything is still open
-	if [ "$$(cat $(ECO_RESULTS)/5_2_eco_after.status)" != met ]; then \
-	  CIR_ECO_SPEF=5_2_eco_after CIR_ECO_ROUND=2 \
-	    $(ECO) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_round2 && \
-	  CIR_ECO_INPUT=5_2_route.odb CIR_ECO_SPEF=5_2_eco_round2 CIR_ECO_LABEL="after the second round" \
-	    $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_check2; \
-	fi
+	# Repair again, on the last round's extraction, while anything is still open
+	spef=5_2_eco_after; \
+	for round in $$(seq 2 $(CIR_ECO_ROUNDS)); do \
+	  [ "$$(cat $(ECO_RESULTS)/$$spef.status)" = met ] && break; \
+	  CIR_ECO_SPEF=$$spef CIR_ECO_ROUND=$$round \
+	    $(ECO) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_repair.tcl RUN_LOG_NAME_STEM=5_2_eco_round$$round || exit 1; \
+	  spef=5_2_eco_round$$round; \
+	  CIR_ECO_INPUT=5_2_route.odb CIR_ECO_SPEF=$$spef CIR_ECO_LABEL="after round $$round" \
+	    $(ECO_EXTRACT) RUN_LOG_NAME_STEM=5_2_eco_check$$round || exit 1; \
+	done
 	touch $(ECO_RESULTS)/5_2_route.odb
 	$(ECO) do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds
 	$(call STAGE_REPORT_IN,eco,$(ECO_RESULTS),6_final.odb,extracted)
