@@ -74,11 +74,10 @@ set before_insts [instances]
 global_route -start_incremental
 
 # Buffer at its driver every net that the extracted wires put within the margins of a slew
-# or capacitance limit, before repair_design, which plans on Steiner trees from the
-# placement: where the driver and its load lie on either side of the center bar it sees a
-# straight 470 um wire that meets the limit, while the route goes round the bar (1.4 mm,
-# 3 ns of slew from an xnor2_1 that has no larger size). A strong buffer beside the driver
-# takes the whole route.
+# or capacitance limit. repair_design would plan on Steiner trees from the placement: where
+# the driver and its load lie on either side of the center bar it sees a straight 470 um
+# wire that meets the limit, while the route goes round the bar (1.4 mm, 3 ns of slew from
+# an xnor2_1 that has no larger size). A strong buffer beside the driver takes the route.
 set round $::env(CIR_ECO_ROUND)
 set buffered 0
 dict for {name timing_net} $near {
@@ -104,23 +103,32 @@ dict for {name timing_net} $near {
   incr buffered
 }
 puts "eco_repair: $buffered nets buffered at their drivers"
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
-repair_timing -hold -hold_margin $::env(CIR_ECO_HOLD_MARGIN) -verbose
 
-# Place only what the repair added or resized: every other cell stays where it is
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [[$inst getMaster] getName] \
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Repair timing, and place only what the repair added or resized: every other cell stays
+# where it is. repair_design is not run here: it plans on the placement's Steiner trees, and
+# in an earlier round its fanout and slew buffers (sg13g2_buf_1 for 250 fF) cost 0.7 ns once
+# routed. Legalizing moves new cells off the places where they were timed, so time and repair
+# once more after the first placement.
+proc place_new_cells {block before_insts} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_insts $name] && [dict get $before_insts $name] eq [[$inst getMaster] getName] \
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+foreach pass {1 2} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $::env(CIR_ECO_HOLD_MARGIN) -verbose
+  place_new_cells $block $before_insts
+  summary "placed, pass $pass"
 }
 check_placement -verbose
 
