@@ -135,3 +135,12 @@ with 5% OCV and 0.24 ns setup uncertainty. Placed figures use ideal clocks.
      - 0
      - 0
      - 883,578
+   * - 10 repair rounds with margins on run 07's routed database (trial C)
+     - ``d8f2862``, scripts of ``e6054e3``
+     - repair stage, flow's extraction (equal to sign-off's); not signed off
+     - +0.079 (flow)
+     - 0.000 (flow)
+     - +0.026 fast (flow)
+     - 0
+     - 0
+     - not measured
