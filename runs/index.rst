@@ -141,6 +141,6 @@ with 5% OCV and 0.24 ns setup uncertainty. Placed figures use ideal clocks.
      - +0.079 (flow)
      - 0.000 (flow)
      - +0.026 fast (flow)
-     - 0
-     - 0
+     - not read
+     - 0 (router)
      - not measured
