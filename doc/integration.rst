@@ -6,6 +6,13 @@ and contains about 40,000 standard cells and eight ``RM_IHPSG13_2P_256x32_c2_bm_
 uses two instances, one for each receive chain. These notes tell you how to place, power, connect and time
 the block on the chip. The ports and their behaviour are specified in the interface specification.
 
+The two instances are identical and share no signal inside. You can drive both from the same ``clk`` and
+``ring_clk`` sources and reset them together. Because the ring is a plain shift chain, you can also chain
+``ring_out`` of one instance to ``ring_in`` of the other and load both with one sequence of 550 shifts and
+a common ``ring_load``, shifting first the configuration of the instance at the far end of the chain. Each instance then reports its own load-refused
+flag in its status word. Each instance keeps its own north-east corner free of cells, signal routing and
+power grid, so the chip's trim fuse bank can go in either corner.
+
 Views
 -----
 
@@ -108,6 +115,10 @@ from these points. That 3% is the block's share, so the drop of your TopMetal2 g
 must be budgeted separately. If your TopMetal2 pitch is coarser than 180 um for each net, or your straps
 land elsewhere, the analysis must be repeated with your feed points.
 
+With these feed points sign-off read a static drop of 0.182% (2.19 mV) in run 11, on the activity of the
+testbench's ``workload`` run at the typical corner. The block then takes 74.2 mW, of which 21.4 mW are in
+the SRAMs and 22.9 mW in the clock network.
+
 Pins
 ----
 
@@ -193,6 +204,26 @@ registers. Every port register sits at its pin. Inside the block the SRAM clocks
 than the register clocks, which settles the SRAM input hold. The insertion delays are given in the results
 below, and the timing models already contain them.
 
+Bring-up and configuration
+--------------------------
+
+The two domains can leave reset in either order, and each can be reset alone. A reset ends at the second
+edge of the domain's own clock after its pin rises. Program the block as follows:
+
+1. Release ``ring_rst_n`` and ``rst_n``.
+2. Shift the 275-bit configuration in with ``ring_shift`` high for 275 ``ring_clk`` edges, bit 0 first.
+3. Hold ``ring_load`` high for one ``ring_clk`` edge. The ``clk`` side takes the load three or four ``clk``
+   edges later and copies it into the active configuration one edge after that.
+4. Read the status word and check the load-refused flag. A load sampled within five ``ring_clk`` edges of
+   an accepted load is refused; load again from the sixth edge on.
+
+A frame uses the configuration copied at its start, so a load during a frame applies to the next one.
+After a reset of ``rst_n`` alone the ``clk`` side asks for the held configuration again and the ring side
+sends it, so you need not shift it in again. Until that copy completes, ``sfd_sync`` is ignored and sets
+the dropped-frame flag. After a reset of ``ring_rst_n`` alone the running configuration stays, but the held
+copy is lost for the next ``rst_n`` until you load again. The interface specification gives every edge,
+in its sections Register ring and Resets.
+
 Scan
 ----
 
@@ -226,8 +257,8 @@ The chain lengths are listed below.
 Results
 -------
 
-The figures below come from sign-off's run in run 07 (runs/), in ``func`` mode. The block is not signed
-off with them: the open items are listed in ``signoff/pending``.
+The figures below come from the release run, run 11 (runs/), and sign-off of its build, which passed with
+no open item. Timing is in ``func`` mode unless noted.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -258,22 +289,81 @@ off with them: the open items are listed in ``signoff/pending``.
      - Setup WNS
      - Hold WNS
    * - slow, 1.08 V, 125 C
-     - -0.006
-     - +0.178
+     - +0.079
+     - +0.181
    * - typical, 1.20 V, 25 C
-     - +1.342
-     - +0.093
+     - +1.338
+     - +0.096
    * - fast, 1.32 V, -40 C
-     - +2.009
-     - +0.030
+     - +2.007
+     - +0.026
 
-The mean clock latency of the registers on ``clk`` is 2.805 ns at the slow corner, and the registers on
-port paths lie within 0.245 ns of it. Port budgets count from that mean arrival, so your chip-level
-timing should use it as the block's clock insertion delay. The banks are clocked from an early branch about
-1.45 ns ahead of the mean register, which covers their 1.03 ns input hold.
+In ``shift`` mode the slow corner has +4.628 ns of setup and the fast corner +0.026 ns of hold.
 
-The timing models written before commit ``ed618be`` were written without the SPEF and have no wire delay.
-Use models written by a later commit.
+The mean clock latency of the registers on ``clk`` is 2.810 ns at the slow corner and 1.248 ns at the fast
+corner, and the registers on port paths lie within 0.247 ns of it. On ``ring_clk`` the mean latency is
+1.506 ns at the slow corner. Port budgets count from that mean arrival, so your chip-level timing should
+use it as the block's clock insertion delay. The banks are clocked from an early branch 1.457 ns ahead of
+the mean register at the slow corner (0.678 ns at the fast corner), which covers their 1.03 ns input
+hold.
+
+Timing models against the block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make model-check`` times the port paths below twice at each corner, once on the final database with that
+corner's SPEF and once on that corner's Liberty model, with the same plain constraints: clocks at their
+ports with no latency, zero input and output delays, no driving cell, derate or uncertainty, and 20 fF on
+each output. With a zero input delay the setup slack is the period less the model's setup arc, so it
+exceeds the period by the clock insertion delay, and the hold slack is minus the hold arc. For outputs the
+setup slack is the period less the clock-to-output delay. Slack in ns, run 11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Check
+     - Slow, flat
+     - Slow, model
+     - Fast, flat
+     - Fast, model
+   * - ``res_addr`` to its register
+     - setup / hold
+     - 8.166 / -1.883
+     - 8.166 / -1.883
+     - 7.594 / -0.880
+     - 7.594 / -0.880
+   * - ``s_axis_tdata`` to its register
+     - setup / hold
+     - 7.936 / -1.548
+     - 7.936 / -1.548
+     - 7.549 / -0.730
+     - 7.549 / -0.730
+   * - ``sfd_sync`` to its register
+     - setup / hold
+     - 7.097 / -1.395
+     - 7.097 / -1.395
+     - 7.204 / -0.684
+     - 7.204 / -0.684
+   * - ``ring_in`` to its register (``ring_clk``, 40 ns)
+     - setup / hold
+     - 40.655 / -0.764
+     - 40.655 / -0.764
+     - 40.312 / -0.349
+     - 40.312 / -0.349
+   * - ``res_data`` from its register
+     - setup / hold
+     - 3.802 / 2.860
+     - 3.803 / 2.859
+     - 5.640 / 1.253
+     - 5.641 / 1.253
+
+The largest difference is 1.3 ps, on ``res_data`` at the slow corner, where the model's clock-to-output
+table is interpolated at the 20 fF load. The input arcs agree to 0.1 ps because the model was written from
+the same database, SPEF and corner. The negative hold slacks are not misses: they say that an input must
+stay stable for 1.883 ns (slow) after the clock edge at the ``clk`` port, because the block's clock arrives
+that much later at its registers. The chip constraints in ``nakara_cir_func.sdc`` count from the mean
+register arrival instead. The SRAM timing in both models comes from the kit's slow and fast Liberty views
+of the macro, so no figure here rests on a typical-only or abstract SRAM model.
 
 Checking the block
 ------------------

@@ -2,9 +2,9 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. ``signoff.csv`` holds the figures as
-``signoff run signoff/nakara_cir.toml --record`` wrote them: the slack and wire length of run 07, recorded
-after that run with ``--only slack,routing``, and the rest from run 06, which lie within 2% of run 07's. Timing is at the slow corner in func mode
-with 5% OCV and 0.24 ns setup uncertainty. Placed figures use ideal clocks.
+``signoff run signoff/nakara_cir.toml --record`` wrote them on run 11's build at commit ``e575922``. Timing
+is at the slow corner in func mode with 5% OCV and 0.24 ns setup uncertainty. Placed figures use ideal
+clocks.
 
 .. list-table::
    :header-rows: 1
@@ -144,3 +144,13 @@ with 5% OCV and 0.24 ns setup uncertainty. Placed figures use ideal clocks.
      - not read
      - 0 (router)
      - not measured
+   * - 11 release 1.0, one command
+     - ``d8f2862``, scripts of ``e6054e3``
+     - ``make signoff`` from a clean checkout; SIGNOFF FAIL on two stale pending rows only; sign-off of
+       the same build at ``e575922``: SIGNOFF PASS
+     - +0.079 (sign-off)
+     - 0.000 (sign-off)
+     - +0.026 fast (sign-off)
+     - 0
+     - 0
+     - 886,735

@@ -6,18 +6,14 @@ banks, tracks the carrier with a frequency loop, correlates the folded symbol wi
 lags and hands the results and their peak to the time-of-arrival engine. It is one flat block in IHP SG13G2
 at 142.6 MHz, about 40,000 cells plus eight two-port 256x32 SRAMs.
 
-![Routed layout, run 09](runs/09_final.png)
+![Routed layout, run 11](runs/11_final.png)
 
-The design is **not signed off**. The last `make signoff` in one command from a clean checkout (run 07,
-commit `65a6e6d`) ended with SIGNOFF FAIL: 26 checks passed, setup missed by 6 ps on 3 endpoints, 7 slew
-and 19 capacitance pins were over their limits, and the record and clocks checks failed on stale entries
-(run 06's recorded figures and a pending row for a miss that run 07 had fixed). The repair stage of the
-committed scripts, run on run 07's routed database (run 09), gives SIGNOFF OPEN with 28 checks passed.
-Setup misses by 33 ps on one bank input and 3 flop outputs are up to 10 fF over their capacitance limit,
-both on the pending list. Every other check passes, DRC, LVS, antennas, IR drop, power, equivalence,
-gate-level simulation, crossings, hold at every corner, the port skew and the clock-pin slew among them. The own checks pass on
-run 09. The flow's figures equal sign-off's to the picosecond. A `make signoff` of the committed scripts
-in one command from a clean checkout (run 08) was stopped before sign-off to land within the session.
+The block is **signed off**: sign-off gives `SIGNOFF PASS` for `nakara_cir` in `func` and `shift` at every
+corner on the build of the release run (run 11), with 29 checks passed and none open, and every own check
+passes. Run 11 is `make signoff` in one command from a clean checkout of commit `e6054e3` (2 hours 37
+minutes on eight threads). Its own sign-off ended `SIGNOFF FAIL` only because the checkout's pending list
+still held two rows for misses that the run had closed; commit `e575922` removed them, and sign-off of the
+same build at that commit passed. The flow's timing equals sign-off's to the picosecond.
 
 ## RTL freeze
 
@@ -36,26 +32,43 @@ repairs and the tie cells are added.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Main clock, slow corner, 5% OCV, 0.24 ns uncertainty | 7.011 ns, setup WNS >= 0 | -0.033 ns on 1 endpoint, a bank input (open); run 07: -0.006 ns on 3 | run 09, `ed618be` |
-| Hold, every corner | >= 0 | +0.031 ns at the fast corner (+0.090 typical, +0.173 slow) (closed) | run 09, `ed618be` |
-| Port skew on `clk` | <= 0.5 ns | 0.236 ns at the slow corner (closed) | run 09, `ed618be` |
-| Clock-pin slew, typical corner | <= 150 ps | 90.5 ps (closed; 419 ps in run 06) | run 09, `ed618be` |
-| Slew and capacitance limits | none over | capacitance over on 3 flop outputs at the slow corner, up to 309.8 fF for 300 (open); run 07: 7 slew and 19 capacitance pins | run 09, `ed618be` |
-| Flow against sign-off, 20 worst endpoints | within 5% of each path's delay | 0.00% on all 20 | runs 07 and 09, `5e8bb75` |
-| Four path groups, slow corner | setup and hold >= 0 | sram_to_unpermute +1.587, unpermute_to_port +0.260, fold +0.815, correlator +0.116 ns setup (closed) | run 09, `ed618be` |
-| Static IR drop | < 3% per rail | 0.182% (2.2 mV), feed points at the assumed chip TopMetal2 crossings (closed) | run 09, `ed618be` |
-| Power, bench workload, typical corner | (reported) | 74.3 mW, 21.5 mW of it in the banks and 22.9 mW in the clock | run 09, `ed618be` |
-| DRC (kit deck, main rules), LVS, antennas | clean | 0 DRC markers, LVS clean, antennas clean (closed) | run 09, `ed618be` |
-| Detailed route | no violations | 0, and 0 after each repair round (closed) | run 09, `ed618be` |
-| Sweep of 1,016 lags | <= 14,262 cycles | 8,212 cycles | bench `workload`, `d8f2862` |
-| Fold rate | >= 998.4 MS/s | 998.43 MS/s | bench `workload`, `d8f2862` |
+| Main clock, slow corner, 5% OCV, 0.24 ns uncertainty | 7.011 ns, setup WNS >= 0 | +0.079 ns (closed; run 09 -0.033) | run 11, `e6054e3` |
+| Setup, typical and fast corners; `shift` mode | >= 0 | +1.338 and +2.007 ns; `shift` +4.628 ns slow (closed) | run 11, `e6054e3` |
+| Hold, every corner and mode | >= 0 | +0.026 ns fast, +0.096 typical, +0.181 slow (closed) | run 11, `e6054e3` |
+| Port skew on `clk` | <= 0.5 ns | 0.247 ns at the slow corner (closed) | run 11, `e6054e3` |
+| Clock-pin slew, typical corner | <= 150 ps | 90.5 ps (closed; 419 ps in run 06) | run 11, `e6054e3` |
+| Slew and capacitance limits | none over | none over at any corner (closed; run 09: 3 capacitance pins) | run 11, `e6054e3` |
+| Flow against sign-off, 20 worst endpoints | within 5% of each path's delay | 0.00% on all 20 | run 11, `e6054e3` |
+| Timing models against the flat block, port paths | within 0.020 ns | at most 1.3 ps, both corners | run 11, `e6054e3` |
+| Four path groups, slow corner | setup and hold >= 0 | sram_to_unpermute +1.578, unpermute_to_port +0.872, fold +0.831, correlator +0.079 ns setup (closed) | run 11, `e6054e3` |
+| Static IR drop | < 3% per rail | 0.182% (2.19 mV), feed points at the assumed chip TopMetal2 crossings (closed) | run 11, `e6054e3` |
+| Power, bench workload, typical corner | (reported) | 74.2 mW, 21.4 mW of it in the banks and 22.9 mW in the clock | run 11, `e6054e3` |
+| DRC (kit deck, main rules), LVS, antennas | clean | 0 DRC markers, LVS clean, antennas clean (closed) | run 11, `e6054e3` |
+| Global and detailed route | no overflow, no violations | 0 overflow; 0 violations, also after the repair round (closed) | run 11, `e6054e3` |
+| Bank clock lead over the mean register, slow corner | 1.2 ns planned | 1.457 ns (listed below) | run 11, `e6054e3` |
+| Sweep of 1,016 lags | <= 14,262 cycles | 8,212 cycles | run 11, `e6054e3` (bench `workload`) |
+| Fold rate | >= 998.4 MS/s | 998.43 MS/s | run 11, `e6054e3` (bench `workload`) |
 | Result latency | <= 5 cycles | 5 cycles, every state | bench, `d8f2862` |
 | Starting utilization (core less keep-out) | 46% | 46.0% | floorplan, `d8f2862` |
-| Utilization of the whole core, routed | (reported) | 47.8% | run 09, `ed618be` |
+| Utilization of the whole core, routed | (reported) | 47.9% | run 11, `e6054e3` |
 | Outline | 1.25:1 less a 22% x 28% north-east keep-out | 2101.92 x 1682.10 um, keep-out 462.72 x 472.50 um | RTL freeze, `d8f2862` |
 | Size | about 33,000 cells (limit 66,000) | 39,860 logic cells (LAG_ROWS = 2) | synthesis, `d8f2862` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | run 07, `65a6e6d` |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | run 07, `65a6e6d` |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | run 11, `e6054e3` |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | run 11, `e6054e3` |
+
+## Release 1.0
+
+Version 1.0 is the release run, run 11 (`runs/11_release.rst`): `make signoff` from a clean checkout of
+`e6054e3`, then sign-off at `e575922` (SIGNOFF PASS, 29 checks passed, none open) and `make views` at
+`e575922`, whose manifest names that commit and run 11. The two commits differ only in the pending list and
+run 10's record, which the flow does not read. The tag `v1.0` marks the commit that records the release;
+its design, constraints and flow files equal those of `e6054e3`.
+
+The delivered files, from `make views` in `build/views/`, are `nakara_cir.gds`, `nakara_cir.lef`,
+`nakara_cir_slow.lib`, `nakara_cir_fast.lib`, `nakara_cir.v`, `nakara_cir_slow.spef`,
+`nakara_cir_fast.spef`, `nakara_cir_func.sdc`, `nakara_cir_shift.sdc`, `nakara_cir_pin_order.cfg` and
+`MANIFEST`. The integration notes describe them. No sign-off item is listed as a miss; the weaknesses that
+stay are listed under Open items below.
 
 ## Using the repository
 
@@ -80,11 +93,12 @@ floorplan and scan check), and `signoff run --early` on the placed database. It 
 | `make flow-report` | placed timing, path groups, utilization and picture |
 | `make check-floorplan` | own check of the floorplan and scan targets |
 | `make flow-cts`, `flow-grt`, `flow-route` | later flow stages, each from the saved database of the stage before |
-| `make flow-eco` | repair on the extracted routed database, with a second round where anything is still open, then fill, final database and GDS (variant `eco`, the delivered one) |
+| `make flow-eco` | repair on the extracted routed database, with up to two more rounds where anything is still open, then fill, final database and GDS (variant `eco`, the delivered one) |
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC, pin order |
 | `make correlate` | the 20 worst slow-corner endpoints timed with sign-off's SPEF and with the flow's, after a sign-off run |
-| `make own-checks` | scan shift simulation, clock report, pin order, routed path groups, correlation, floorplan and keep-out GDS checks, reset simulation |
-| `make signoff` | the whole rebuild from synthesis to GDS and views, `signoff run signoff/nakara_cir.toml` and the own checks (about two and a half hours on eight threads, run 07) |
+| `make model-check` | each timing model against the flat block on the port paths, one corner and side a session |
+| `make own-checks` | scan shift simulation, clock report, pin order, routed path groups, correlation, timing models, floorplan and keep-out GDS checks, reset simulation |
+| `make signoff` | the whole rebuild from synthesis to GDS and views, `signoff run signoff/nakara_cir.toml` and the own checks (2 hours 37 minutes on eight threads, run 11) |
 
 ## Layout of the repository
 
@@ -102,23 +116,16 @@ floorplan and scan check), and `signoff run --early` on the placed database. It 
 
 ## Open items
 
-Every open sign-off item stands in `signoff/pending` with its last figure and cause. In short:
+No sign-off item is open, and `signoff/pending` holds no row. What stays:
 
-- Setup misses by 33 ps at the slow corner on one bank input, `u_correlator.wr_en` to bank 4's `B_DIN[8]`
-  (run 09); run 07 missed by 6 ps on 3 correlator endpoints. Each repair round routes the 3,000 nets on bank
-  pins and ports again, which moves the result by a few tens of picoseconds, so the rounds do not converge.
-- Capacitance is over on 3 flop outputs of the permute at the slow corner, up to 309.8 fF for 300 fF (run
-  09). Their nets met the limit on repair_design's estimate when the round buffered its leftovers, and went
-  over when routed again. The buffers should go in before repair_design, from the extracted figures with
-  the stage's margins; that is not yet written.
-- Run 09 is the committed repair stage on run 07's routed database, not a `make signoff` in one command: the
-  one such run of the committed scripts (run 08) was stopped during its repair stage to land within the
-  session. Up to there it matched run 07 and run 09 exactly.
-- Run 07 failed the record check against run 06's figures; `runs/signoff.csv` now holds run 07's slack and
-  wire length.
-- The bank clock branch leads the mean register by 1.45 ns at the slow corner after routing, where 1.2 ns
-  was planned (1.32 ns at the clock stage).
+- Run 11's own `make signoff` ended `SIGNOFF FAIL` on its two stale pending rows; the pass is from a second
+  sign-off run on the same build at `e575922`, not from the same command.
+- The bank clock branch leads the mean register by 1.457 ns at the slow corner after routing, where 1.2 ns
+  was planned (run 11). Hold at the banks and the read path are met with it.
 - The hand-off Liberty models written before commit `ed618be` have no wire delay.
 - The planned size was corrected from 33,000 to about 40,000 cells (run 01).
 - Four mutant survivors are clock-gate enables that only open gates more often than needed, which no port
   shows and sign-off's proof does not settle on this design; the testbench notes list them.
+- The repair stage's estimate before routing was off by up to 0.7 ns in run 10's trial A; the committed
+  stage times new cells after placing them, and its margin of 0.1 ns absorbed the 0.072 ns that routing
+  took back in run 11, which is not a guarantee for another database.
