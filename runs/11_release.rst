@@ -123,9 +123,10 @@ Views and manifest
 
 ``make views VIEWS_RUN="run 11 (release 1.0)"`` from the checkout of ``e575922`` wrote the views again on
 run 11's final database, with the manifest naming that commit and run. The GDS, LEF, netlist, Liberty and
-SDC checksums equal those in the manifest that the run itself wrote; the two SPEF files carry the time of
-writing in their ``*DATE`` line, so their checksums differ; the rest of them was not compared. ``make pin-order`` then passed on the delivered LEF, and its test failed a
-copy with ``res_data[3]`` and ``res_data[4]`` swapped, as it should::
+SDC checksums equal those in the manifest that the run itself wrote. The two SPEF files carry the time of
+writing in their ``*DATE`` line, so their checksums differ, and the rest of them was not compared.
+``make pin-order`` then passed on the delivered LEF, and its test failed a copy with ``res_data[3]`` and
+``res_data[4]`` swapped, as it should::
 
     # Hand-off views of nakara_cir, written by make views (flow/handoff.mk)
     # commit e575922, run run 11 (release 1.0)
