@@ -257,8 +257,10 @@ The chain lengths are listed below.
 Results
 -------
 
-The figures below come from the release run, run 11 (runs/), and sign-off of its build, which passed with
-no open item. Timing is in ``func`` mode unless noted.
+The figures below come from run 11, the first release run, and sign-off of its build, which passed with
+no open item. Run 12, ``make signoff`` in one command from a clean checkout of ``v1.0``, ended with
+``SIGNOFF PASS`` and gave the same figures and the same views (the records of both runs are in runs/).
+Timing is in ``func`` mode unless noted.
 
 .. list-table:: Scan chains
    :header-rows: 1

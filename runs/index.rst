@@ -2,7 +2,8 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. ``signoff.csv`` holds the figures as
-``signoff run signoff/nakara_cir.toml --record`` wrote them on run 11's build at commit ``e575922``. Timing
+``signoff run signoff/nakara_cir.toml --record`` wrote them on run 11's build at commit ``e575922``; run
+12's sign-off compared its figures with them and passed. Timing
 is at the slow corner in func mode with 5% OCV and 0.24 ns setup uncertainty. Placed figures use ideal
 clocks.
 
@@ -148,6 +149,15 @@ clocks.
      - ``d8f2862``, scripts of ``e6054e3``
      - ``make signoff`` from a clean checkout; SIGNOFF FAIL on two stale pending rows only; sign-off of
        the same build at ``e575922``: SIGNOFF PASS
+     - +0.079 (sign-off)
+     - 0.000 (sign-off)
+     - +0.026 fast (sign-off)
+     - 0
+     - 0
+     - 886,735
+   * - 12 release 1.0, one command
+     - ``d8f2862``, scripts of ``11f8d70`` (``v1.0``)
+     - ``make signoff`` from a clean checkout of ``v1.0``: SIGNOFF PASS, 30 passed; views equal run 11's
      - +0.079 (sign-off)
      - 0.000 (sign-off)
      - +0.026 fast (sign-off)
