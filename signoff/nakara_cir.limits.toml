@@ -83,3 +83,9 @@ min = 998.4
 [[goal]]
 figure = "die_area_um2"
 max = 3535700
+
+# power recovery after release 1.0: 74.2 mW at the bench workload, typical corner, of which
+# 19 mW were in 1,687 clock tree buffers; at most 85% of that figure on the same workload
+[[goal]]
+figure = "power_mw"
+max = 63.0
