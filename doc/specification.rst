@@ -417,7 +417,7 @@ gates, 39 at G = 2:
      - row input register
    * - ``u_correlator.g_row[0:G-1].u_row.u_row_gate``
      - ``clk``
-     - a row step
+     - a row step whose code element is nonzero, or the row's first step of a pass
      - lag accumulators of the row
    * - ``u_correlator.u_select_gate``, ``u_correlator.u_write_gate``
      - ``clk``
@@ -677,10 +677,18 @@ The flow builds the ``clk`` tree in three steps, and ``ring_clk`` gets its tree 
 
 1. Before the tree, both clock pins of every bank (16 pins) are moved from ``clk`` to a net of their own, so
    that the tree builder balances only the registers and the clock gates.
-2. The tree builder builds both trees with clusters of 8 sinks and buffers every 100 um. Its own repair
-   after the tree is skipped.
-3. After the tree, a script splits the clock nets that cross a macro row, hangs the banks on a branch of
-   their own, and then repairs setup and hold.
+2. The tree builder builds both trees from ``sg13g2_buf_8`` with ``sg13g2_buf_4`` leaves, each leaf taking
+   up to 16 sinks within 80 um, with buffers every 100 um and no dummy loads. Its own repair after the
+   tree is skipped.
+3. After the tree, a script splits the clock nets that cross a macro row, sizes every tree buffer to its
+   load, hangs the banks on a branch of their own, and then repairs setup and hold.
+
+Each tree buffer is sized from the leaves up to the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16``
+whose loads see at most 0.16 ns of slew at the slow corner, and then upsized from the root down wherever a
+smaller driver above has slowed its input edge. The slew bound keeps the clock pins under the 150 ps limit at
+the typical corner. A sized tree drives only what hangs below it, so the clock power falls with the load
+instead of being set by the largest buffer. Release 1.0 built every level from ``sg13g2_buf_16`` with
+clusters of 8 sinks, and its tree took 19.0 mW of the workload's 74.2 mW (run 12).
 
 A clock net is split when its driver is a tree buffer (a clock or delay buffer) and a bank lies between the
 driver and some of its sinks. The tree builder puts branch points inside the center bar, and legalizing

@@ -16,10 +16,15 @@ module cir_lag_row (
 );
 
   logic row_clk;
+  logic row_load;
+
+  // Skip the steps whose code element is zero unless they load the initial value, since
+  // the sums then keep their values
+  assign row_load = accumulate && (first_step || positive || negative);
 
   cir_clock_gate u_row_gate (
     .clk         (clk),
-    .enable      (accumulate),
+    .enable      (row_load),
     .test_enable (test_enable),
     .gated_clk   (row_clk)
   );
