@@ -13,7 +13,8 @@ FLOW_SETTINGS = CORNERS SLOW_LIB_FILES FAST_LIB_FILES PLATFORM_DIR MIN_ROUTING_L
   CIR_PIN_ORDER CIR_SDC_FILE CIR_SRAM RCX_RULES TECH_LEF CIR_RC_SCALE
 FLOW_ENV = $(FLOW_WORK)/settings.sh
 
-.PHONY: flow-synth flow-floorplan flow-place flow-report flow-ci check-floorplan flow-cts flow-grt flow-route flow-final flow-eco
+.PHONY: flow-synth flow-floorplan flow-place flow-report flow-ci check-floorplan flow-cts flow-grt flow-route flow-final flow-eco \
+  clock-estimate
 
 flow-synth:
 	$(ORFS) synth
@@ -53,6 +54,15 @@ STAGE_REPORT_IN = . $(FLOW_ENV) && STAGE_NAME=$(1) STAGE_ODB=$(2)/$(3) STAGE_PAR
 flow-cts: $(FLOW_ENV)
 	$(ORFS) do-cts
 	$(call STAGE_REPORT,cts,4_cts.odb,placement)
+
+# Clock tree power and clock-pin slew at the typical corner on the tree's database, with
+# the workload's activity from a sign-off run
+CLOCK_ACTIVITY ?= $(FLOW_PROJECT)/build/signoff/nakara_cir/activity/activity.tcl
+clock-estimate: $(FLOW_ENV)
+	. $(FLOW_ENV) && STAGE_ODB=$(FLOW_RESULTS)/4_cts.odb FLOW_DIR=$(FLOW_PROJECT)/flow \
+	  ACTIVITY_TCL=$(CLOCK_ACTIVITY) CLOCK_REPORT=$(FLOW_WORK)/clock_estimate.rpt \
+	  openroad -no_init -no_splash -threads $(FLOW_CORES) -exit $(FLOW_PROJECT)/flow/clock_estimate.tcl
+	cat $(FLOW_WORK)/clock_estimate.rpt
 
 flow-grt: $(FLOW_ENV)
 	$(ORFS) do-grt

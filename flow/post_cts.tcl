@@ -118,6 +118,117 @@ foreach net [$block getNets] {
 }
 puts "post_cts: $split_nets clock nets split across the macro rows, $split_sinks sinks moved"
 
+# Size the tree's buffers to their loads, one level at a time from the leaves up. Each
+# buffer takes the smallest size whose loads see at most CIR_CLOCK_SLEW at the slow
+# corner, so that a level drives only what hangs below it. The wire estimates stay with
+# a swapped driver (within 2 ps of a new estimate on the loads' slew), so they are made
+# again only at the end.
+set ::clock_sizes $::env(CIR_CLOCK_BUFFERS)
+set slew_target $::env(CIR_CLOCK_SLEW)
+
+proc tree_buffer {inst} {
+  return [expr {[lsearch -exact $::clock_sizes [[$inst getMaster] getName]] >= 0}]
+}
+
+proc output_net {inst} {
+  foreach term [$inst getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getNet]
+    }
+  }
+  return NULL
+}
+
+proc load_slew {inst} {
+  set worst 0.0
+  set net [output_net $inst]
+  foreach pin [get_pins -quiet -of_objects [get_nets [$net getName]] -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+
+# Find each buffer's level below its root
+set levels {}
+set front {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver NULL
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      set driver [$term getInst]
+    }
+  }
+  if {$driver eq "NULL" || ![tree_buffer $driver]} {
+    lappend front $net
+  }
+}
+set depth 0
+while {[llength $front]} {
+  set next {}
+  foreach net $front {
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[$term isInputSignal] && [tree_buffer $inst] && [output_net $inst] ne "NULL"} {
+        dict lappend levels $depth $inst
+        lappend next [output_net $inst]
+      }
+    }
+  }
+  set front $next
+  incr depth
+}
+
+# Try the sizes from the smallest, keeping each buffer at the first that meets the target
+set resized 0
+estimate_parasitics -placement
+foreach depth [lsort -integer -decreasing [dict keys $levels]] {
+  set over 0
+  foreach inst [dict get $levels $depth] {
+    foreach size $::clock_sizes {
+      if {[[$inst getMaster] getName] ne $size} {
+        replace_cell [sta::find_instance [$inst getName]] $size
+      }
+      if {[load_slew $inst] <= $slew_target} {
+        break
+      }
+    }
+    if {[load_slew $inst] > $slew_target} {
+      incr over
+    }
+    incr resized
+  }
+  puts [format "post_cts: level %d, %d buffers sized, %d over %.3f ns at the largest size" $depth \
+    [llength [dict get $levels $depth]] $over $slew_target]
+}
+estimate_parasitics -placement
+
+# Upsize from the root down where a smaller driver above has slowed the edges
+set upsized 0
+foreach depth [lsort -integer -increasing [dict keys $levels]] {
+  foreach inst [dict get $levels $depth] {
+    while {[load_slew $inst] > $slew_target} {
+      set index [lsearch -exact $::clock_sizes [[$inst getMaster] getName]]
+      if {$index + 1 >= [llength $::clock_sizes]} {
+        break
+      }
+      replace_cell [sta::find_instance [$inst getName]] [lindex $::clock_sizes [expr {$index + 1}]]
+      incr upsized
+    }
+  }
+}
+estimate_parasitics -placement
+puts "post_cts: $upsized steps up from the root down"
+set counts {}
+foreach inst [$block getInsts] {
+  if {[tree_buffer $inst] && [output_net $inst] ne "NULL" && [[output_net $inst] getSigType] eq "CLOCK"} {
+    dict incr counts [[$inst getMaster] getName]
+  }
+}
+puts "post_cts: $resized tree buffers sized: $counts"
+
 # Mean latency of a list of clock pins at the slow corner, in ns
 proc mean_latency {pins} {
   sta::worst_slack_cmd max
