@@ -19,7 +19,8 @@ VIEW_FILES = nakara_cir.gds nakara_cir.lef nakara_cir.v nakara_cir_slow.spef nak
 ABSTRACT_DONE = $(VIEWS)/work/abstract.done
 SPEF_ENV = SLOW_SPEF=$(VIEWS)/nakara_cir_slow.spef FAST_SPEF=$(VIEWS)/nakara_cir_fast.spef
 
-.PHONY: views own-checks signoff-full scan-shift clock-report pin-order final-report correlate model-check keepout-gds
+.PHONY: views own-checks signoff-full scan-shift clock-report pin-order final-report correlate model-check keepout-gds \
+  power-table gate-activity
 
 # Name of the run that the views belong to, for the manifest
 VIEWS_RUN ?= unnamed
@@ -31,7 +32,7 @@ $(VIEWS)/MANIFEST: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	cd $(VIEWS) && { \
 	  echo "# Hand-off views of nakara_cir, written by make views (flow/handoff.mk)"; \
 	  echo "# commit $$(git -C $(FLOW_PROJECT) rev-parse --short HEAD)$$(git -C $(FLOW_PROJECT) diff --quiet HEAD || echo ' with uncommitted changes'), run $(VIEWS_RUN)"; \
-	  echo "# final database $(FINAL_ODB)"; \
+	  echo "# final database $(patsubst $(FLOW_PROJECT)/%,%,$(FINAL_ODB)), relative to the checkout"; \
 	  for file in $(VIEW_FILES); do \
 	    case $$file in \
 	      *.gds) step="copy of the final GDS" ;; \
@@ -121,6 +122,18 @@ model-check: views
 	  --out $(OWN_REPORTS)/model_check.rpt
 	bash $(FLOW_PROJECT)/tests/model_table_test.sh $(OWN_REPORTS) $(MODEL_TOLERANCE)
 
+# Clock gates against the loads of their registers on the bench workload, and the same
+# check failing on the four enable mutants
+gate-activity:
+	bash $(FLOW_PROJECT)/scripts/gate_activity.sh $(FLOW_PROJECT)/build/gate_activity
+	bash $(FLOW_PROJECT)/tests/gate_activity_test.sh $(FLOW_PROJECT)/build/gate_activity_test
+
+# Power of the workload by kind, unit and clock subtree, from sign-off's run
+power-table:
+	mkdir -p $(OWN_REPORTS)
+	python3 $(FLOW_PROJECT)/scripts/power_table.py $(SIGNOFF_OUT) --out $(OWN_REPORTS)/power_table.txt
+	bash $(FLOW_PROJECT)/tests/power_table_test.sh $(SIGNOFF_OUT)
+
 # Keep-out corner of the final GDS
 keepout-gds: $(FINAL_GDS) $(FINAL_ODB) $(FLOW_ENV)
 	mkdir -p $(OWN_REPORTS)
@@ -131,7 +144,8 @@ keepout-gds: $(FINAL_GDS) $(FINAL_ODB) $(FLOW_ENV)
 
 # Run every own check, and fail at the end if any failed. The result latency is measured
 # by the testbench, which sign-off runs.
-OWN_CHECKS = scan-shift clock-report pin-order final-report correlate model-check check-floorplan keepout-gds
+OWN_CHECKS = scan-shift clock-report pin-order final-report correlate model-check check-floorplan keepout-gds \
+  power-table gate-activity
 
 own-checks: views
 	@failed=""; \
@@ -144,10 +158,12 @@ own-checks: views
 	if [ -n "$$failed" ]; then echo "own-checks: failed:$$failed"; exit 1; fi; \
 	echo "own-checks: every check passed"
 
-# Build to GDS, then run sign-off and the own checks
+# Build to GDS, then run sign-off and the own checks. Sign-off records its figures in
+# runs/signoff.csv, which a release commits after its run.
+SIGNOFF_FLAGS ?= --record
 signoff-full:
 	$(HANDOFF_MAKE) flow-synth flow-floorplan flow-place flow-cts flow-grt flow-route flow-eco views
 	@cd $(FLOW_PROJECT) && status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(HANDOFF_MAKE) own-checks || status=1; \
 	exit $$status
