@@ -452,6 +452,13 @@ writes. The unused pins are tied as follows:
 
 All banks share one address on each port, and each port has at most one requester in any cycle.
 
+The read-data registers feed both the fold banks and the unpermute. A flag loaded with them records whether
+they hold a fold read, and each reader sees them through an AND with its side of the flag, which is 512 AND
+gates in all. The fold banks' adders then stay still while the sweep reads, and the unpermute while the fold
+reads. Each reader takes the data only in the cycle after its own read, so no result changes. In run 12 the
+logic behind the fold banks' registers took 2.2 mW and the unpermute 4.6 mW of the workload's 74.2 mW, both
+following every read.
+
 .. list-table::
    :header-rows: 1
 

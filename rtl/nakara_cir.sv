@@ -96,6 +96,11 @@ module nakara_cir
   logic [7:0] port_b_addr;
   logic [7:0][31:0] port_b_data;
   logic read_pending;
+  logic port_a_fold;
+  logic read_pending_fold;
+  logic fold_data;
+  logic [7:0][31:0] fold_read_data;
+  logic [7:0][31:0] lane_read_data;
   logic [2:0] rotation_access;
   logic [7:0][2:0] lane_source;
   logic [7:0][31:0] bank_read_data;
@@ -203,7 +208,7 @@ module nakara_cir
     .loop_frequency (loop_frequency),
     .rd_en          (fold_rd_en),
     .rd_addr        (fold_rd_addr),
-    .rd_data        (read_data),
+    .rd_data        (fold_read_data),
     .wr_en          (fold_wr_en),
     .wr_addr        (fold_wr_addr),
     .wr_data        (fold_wr_data)
@@ -214,11 +219,25 @@ module nakara_cir
     if (!rst_sync_n) begin
       port_a_en <= 1'b0;
       read_pending <= 1'b0;
+      port_a_fold <= 1'b0;
+      read_pending_fold <= 1'b0;
+      fold_data <= 1'b0;
     end else begin
       port_a_en <= fold_rd_en || correlator_rd_en || result_rd_en;
       read_pending <= port_a_en;
+      port_a_fold <= fold_rd_en;
+      read_pending_fold <= port_a_fold;
+      if (read_pending) begin
+        fold_data <= read_pending_fold;
+      end
     end
   end
+
+  // Give each reader the read-data registers only while they hold its own word. The fold
+  // banks' adders would otherwise follow every swept word, and the unpermute every folded
+  // word, with results that nothing uses.
+  assign fold_read_data = read_data & {256{fold_data}};
+  assign lane_read_data = read_data & {256{!fold_data}};
 
   always_ff @(posedge clk) begin
     port_a_addr <= ({8{fold_rd_en}} & {1'b0, fold_rd_addr})
@@ -274,7 +293,7 @@ module nakara_cir
   end
 
   cir_unpermute u_unpermute (
-    .bank_data   (read_data),
+    .bank_data   (lane_read_data),
     .lane_source (lane_source),
     .lane_data   (read_lanes)
   );
