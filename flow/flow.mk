@@ -82,7 +82,7 @@ ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/nakara_cir/eco
 ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/nakara_cir
 ECO = $(ORFS) FLOW_VARIANT=eco
 ECO_EXTRACT = $(ECO) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_extract.tcl
-CIR_ECO_ROUNDS = 3
+CIR_ECO_ROUNDS = 6
 
 flow-eco:
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_OBJECTS)/eco
