@@ -68,6 +68,9 @@ export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
 export CIR_UTILIZATION = 0.46
+# Keep the outline that the RTL freeze fixed. The 512 AND gates of the read-data isolation
+# would otherwise grow the die by 2.9 x 3.8 um past the specification's die_area_um2.
+export CIR_DIE_UM = 2101.92 1682.10
 export CIR_ASPECT_RATIO = 1.25
 export CIR_KEEPOUT = 0.22 0.28
 export CIR_CORE_MARGIN = 9.6 11.34
@@ -150,7 +153,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # Repair on the routed database (flow/eco_repair.tcl), with the routed wires extracted,
 # then route the changed nets again
-export CIR_ECO_HOLD_MARGIN = 0.03
+# Keep 0.05 ns of hold at the fast corner. In run 14 the repair read +0.014 ns there, and the
+# own routed path-group report -0.002 ns on scan_in[5] to u_correlator.reread[0].
+export CIR_ECO_HOLD_MARGIN = 0.05
 # Route again only the nets whose pins changed or moved ('changed'), or every net on a bank
 # pin or a port as well ('edges')
 export CIR_ECO_REROUTE = changed

@@ -72,7 +72,7 @@ while {$high - $low > 0.01} {
   }
 }
 
-# Round the core up to whole sites and rows
+# Find the site and row height
 foreach lib [$db getLibs] {
   set found [$lib findSite $::env(PLACE_SITE)]
   if {$found ne "NULL"} {
@@ -81,10 +81,26 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set core_width [expr {ceil(($ratio * $high - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {ceil(($high - 2 * $margin_y) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+# Round the core up to whole sites and rows, or keep the frozen outline where one is given
+if {[info exists ::env(CIR_DIE_UM)] && $::env(CIR_DIE_UM) ne ""} {
+  lassign $::env(CIR_DIE_UM) die_width die_height
+  set core_width [expr {$die_width - 2 * $margin_x}]
+  set core_height [expr {$die_height - 2 * $margin_y}]
+  set sites [expr {$core_width / $site_width}]
+  set rows [expr {$core_height / $row_height}]
+  if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+    error "die_size: the outline $die_width x $die_height um leaves no whole number of sites and rows"
+  }
+  set free [expr {$core_width * $core_height \
+    - ($keepout_x * $die_width - $margin_x) * ($keepout_y * $die_height - $margin_y)}]
+  puts [format "die_size: frozen outline, %.1f%% of the core outside the keep-out is needed" \
+    [expr {100.0 * ($scan_area + $macro_area) / $free}]]
+} else {
+  set core_width [expr {ceil(($ratio * $high - 2 * $margin_x) / $site_width) * $site_width}]
+  set core_height [expr {ceil(($high - 2 * $margin_y) / $row_height) * $row_height}]
+  set die_width [expr {$core_width + 2 * $margin_x}]
+  set die_height [expr {$core_height + 2 * $margin_y}]
+}
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \

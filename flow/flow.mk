@@ -4,7 +4,7 @@ FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK = $(FLOW_PROJECT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/nakara_cir/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/nakara_cir/base
-FLOW_CORES = 8
+FLOW_CORES = 12
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 
