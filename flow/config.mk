@@ -68,6 +68,9 @@ export SYNTH_HIERARCHICAL = 0
 
 # Floorplan
 export CIR_UTILIZATION = 0.46
+# Keep the outline that the RTL freeze fixed. The 512 AND gates of the read-data isolation
+# would otherwise grow the die by 2.9 x 3.8 um past the specification's die_area_um2.
+export CIR_DIE_UM = 2101.92 1682.10
 export CIR_ASPECT_RATIO = 1.25
 export CIR_KEEPOUT = 0.22 0.28
 export CIR_CORE_MARGIN = 9.6 11.34
@@ -114,16 +117,12 @@ export CIR_SCAN_HOP = 60
 # margin, and gives the read path the same time.
 #
 # The tree is built from buf_8 with buf_4 leaves, each leaf taking up to 16 sinks within
-# 80 um, and without dummy loads. post_cts.tcl then sizes every buffer, from the leaves
-# up, to the smallest of CIR_CLOCK_BUFFERS whose loads see at most CIR_CLOCK_SLEW at the
-# slow corner. In release 1.0 every buffer was buf_16, and the tree took 19 mW of the
-# workload's 74.2 mW.
+# 80 um, and without dummy loads. In release 1.0 every buffer was buf_16, and the tree took
+# 19 mW of the workload's 74.2 mW.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 \
   -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_size 16 -sink_clustering_max_diameter 80 \
   -dont_use_dummy_load
-export CIR_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export CIR_CLOCK_SLEW = 0.16
 export PRE_CTS_TCL = $(FLOW_DIR)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -150,7 +149,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # Repair on the routed database (flow/eco_repair.tcl), with the routed wires extracted,
 # then route the changed nets again
-export CIR_ECO_HOLD_MARGIN = 0.03
+# Keep 0.05 ns of hold at the fast corner. In run 14 the repair read +0.014 ns there, and the
+# own routed path-group report -0.002 ns on scan_in[5] to u_correlator.reread[0].
+export CIR_ECO_HOLD_MARGIN = 0.05
 # Route again only the nets whose pins changed or moved ('changed'), or every net on a bank
 # pin or a port as well ('edges')
 export CIR_ECO_REROUTE = changed

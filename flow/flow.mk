@@ -4,7 +4,7 @@ FLOW_PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK = $(FLOW_PROJECT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/nakara_cir/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/nakara_cir/base
-FLOW_CORES = 8
+FLOW_CORES = 12
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_PROJECT)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES)
 
@@ -82,7 +82,7 @@ ECO_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/nakara_cir/eco
 ECO_OBJECTS = $(FLOW_WORK)/objects/ihp-sg13g2/nakara_cir
 ECO = $(ORFS) FLOW_VARIANT=eco
 ECO_EXTRACT = $(ECO) run RUN_SCRIPT=$(FLOW_PROJECT)/flow/eco_extract.tcl
-CIR_ECO_ROUNDS = 3
+CIR_ECO_ROUNDS = 6
 
 flow-eco:
 	rm -rf $(ECO_RESULTS) $(ECO_REPORTS) $(ECO_OBJECTS)/eco
