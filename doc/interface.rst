@@ -4,7 +4,8 @@ Nakara-CIR interface
 You feed Nakara-CIR samples on the west edge, mark the frame with the delimiter strobes on the south edge and
 read the results on the lower east edge. The configuration arrives through a register ring on its own
 25 MHz clock. Everything except the ring and the test pins runs on ``clk``. The function behind these ports
-is described in the specification.
+is described in the specification. Release 1.1 changes no port, budget or behaviour at the ports of
+release 1.0, and keeps its outline and pin order. Its power savings are inside the block.
 
 Ports
 -----

@@ -478,6 +478,14 @@ following every read.
      - none
      - none
 
+Every access in the workload run is needed, so no enable is held back further. Port A reads in 10,161
+cycles of the run, as the gate activity check counts them: the 8,128 swept words and the peak word, the 128
+words of the read-back, and the fold's reads of every word after symbol 0, which the fold writes without a
+read. Every bank's lane of a swept, folded or read-back word is used. Port B writes the 2,032 folded words
+and the 127 result words, and a fold write can't be skipped before its read has shown the sum. Only the
+peak word's read fetches eight lanes where one is used, once a frame. An idle port costs nothing, because
+the macro's clock pin draws no power while its port's enable is low.
+
 Port A serves its requesters through the registered OR of their enables and addresses, and port B takes
 the OR of the fold's and the correlator's write registers, so nothing arbitrates between requesters and
 the states alone keep them apart. Across a start, accesses of the old frame can still arrive (see `Fold`_),
@@ -544,6 +552,10 @@ corner. It solves
 for H by bisection and rounds the core up to whole sites (0.48 um) and rows (3.78 um). The floorplan script
 then moves the keep-out's west and south edges outward onto the site and row grid. The eight macros take
 8 x 702.83 um x 136.97 um = 0.770 mm\ :sup:`2`.
+
+From release 1.1 the flow keeps the frozen outline of 2101.92 x 1682.10 um (``CIR_DIE_UM``) instead of
+solving it again, because the outline is part of the block's interface. Release 1.1's cells need 46.1% of
+the core outside the keep-out, within the own floorplan check's 1.5 points of 46%.
 
 Sign-off's ``utilisation_pct`` counts the whole core, and the keep-out takes 6% of it, so at the same
 contents it reads about 43%.

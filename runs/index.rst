@@ -164,3 +164,48 @@ clocks.
      - 0
      - 0
      - 886,735
+   * - 13 sized clock tree, one command
+     - ``46cab52``
+     - ``make signoff`` from a clean checkout, stopped in detailed routing
+     - -0.125 (global route)
+     - -0.494 (global route)
+     - +0.003 fast (global route)
+     - 0
+     - not run
+     - 803,745
+   * - 14 sized tree and read-data isolation, one command
+     - ``e90d057``
+     - ``make signoff`` from a clean checkout; SIGNOFF FAIL on slack and on the die area goal
+     - -0.001 (sign-off)
+     - -0.001 (sign-off)
+     - +0.009 (sign-off)
+     - 0
+     - 0
+     - 815,180
+   * - 15 unsized tree and isolation, one command
+     - ``51c8692``
+     - stopped in the repair on the routed database
+     - -0.142 (global route)
+     - -0.142 (global route)
+     - +0.015 fast (global route)
+     - 0
+     - not run
+     - 823,201
+   * - 16 run 14 with six repair rounds
+     - ``3a900a3``
+     - stopped in detailed routing; equal to run 14 to there
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - not measured
+   * - 17 frozen outline
+     - ``eae7dcb``
+     - stopped in placement
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
