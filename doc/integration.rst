@@ -44,7 +44,8 @@ You build every view from the final database with ``make views``. The files are 
    * - ``nakara_cir_pin_order.cfg``
      - Pin order, edge and layer of every signal pin
    * - ``MANIFEST``
-     - Each file's checksum and the step that wrote it, with the commit and the run
+     - Each file's checksum and the step that wrote it, with the commit, the run and the final database's
+       path relative to the checkout
 
 The parasitics come from the PDK's OpenRCX rules, which are nominal, with each via cut's resistance taken
 from the technology LEF (20 ohm on Via1 to Via4). Both files hold the same values, and their ``*C_UNIT``

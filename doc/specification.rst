@@ -700,7 +700,8 @@ The flow builds the ``clk`` tree in three steps, and ``ring_clk`` gets its tree 
    up to 16 sinks within 80 um, with buffers every 100 um and no dummy loads. Its own repair after the
    tree is skipped.
 3. After the tree, a script splits the clock nets that cross a macro row, hangs the banks on a branch of
-   their own, and then repairs setup and hold.
+   their own, brings the registers on port paths to within 0.25 ns of the mean register, and then repairs
+   setup and hold.
 
 Release 1.0 built every level from ``sg13g2_buf_16`` with clusters of 8 sinks, and its tree took 19.0 mW of
 the workload's 74.2 mW (run 12). The buf_8 trunk with buf_4 leaves drives the same sinks within the 150 ps
@@ -709,6 +710,15 @@ slew at the slow corner, took the tree to 6.5 mW, but it also slowed the chains 
 balance the ungated registers against the gated trees. The mean register latency at the slow corner rose
 to 4.09 ns, and the registers on port paths spread to within 0.499 ns of their mean arrival against
 sign-off's 0.5 ns (run 14). That step is therefore not taken.
+
+Sign-off holds the registers on port paths within 0.5 ns of the mean register at every corner, and the
+ports' budgets count from that mean. The smaller buffers leave the gated trees less evenly balanced than
+release 1.0's: in run 18 the sample input registers beside the fold path's gate came out of the tree
+0.475 ns early at the slow corner, and the result port's address registers 0.433 ns late, on the
+placement's estimate. The script therefore puts a ``sg13g2_buf_2`` in front of each tree buffer that clocks
+a port register more than 0.25 ns early, one a round, and takes out the delay buffer nearest to each port
+register more than 0.25 ns late, upsizing the buffer above it, which then drives the removed buffer's
+loads.
 
 A clock net is split when its driver is a tree buffer (a clock or delay buffer) and a bank lies between the
 driver and some of its sinks. The tree builder puts branch points inside the center bar, and legalizing

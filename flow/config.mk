@@ -127,6 +127,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CIR_SRAM_CLOCK_LEAD = 1.2
+# Bring port registers that the tree clocks early or late to within this much of the mean
+# (ns), against sign-off's 0.5 ns after routing
+export CIR_PORT_EARLY = 0.25
+export CIR_PORT_LATE = 0.25
 
 # Repair
 # Keep the hold margin at 0.05 ns. At 0.1 ns the hold repair after global routing stalled

@@ -308,6 +308,157 @@ foreach pin $bank_pins {
 }
 close $report
 
+# Delay the leaves that clock port registers early. Sign-off holds the registers on port
+# paths within 0.5 ns of the mean register at every corner, and the sample input registers,
+# which sit beside the fold path's gate, come out of the tree about 0.45 ns early (run 18).
+# Each tree buffer that clocks such a register gets buffers in front of it, one a round,
+# until its port registers are within CIR_PORT_EARLY of the mean at the slow corner.
+proc clock_arrival_ns {pin} {
+  return [sta::time_sta_ui [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk slow]]
+}
+
+set port_cells {}
+set data_inputs {}
+foreach port [all_inputs] {
+  if {[get_name $port] ni {clk rst_n ring_clk ring_rst_n scan_en scan_mode}} {
+    lappend data_inputs $port
+  }
+}
+foreach end [find_timing_paths -from $data_inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $end endpoint]
+  if {![$pin is_top_level_port]} {
+    set cell [get_cells -of_objects $pin]
+    dict set port_cells [get_full_name $cell] $cell
+  }
+}
+foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+  set pin [get_property $end startpoint]
+  if {![$pin is_top_level_port]} {
+    set cell [get_cells -of_objects $pin]
+    dict set port_cells [get_full_name $cell] $cell
+  }
+}
+set port_clock_pins {}
+foreach cell [dict values $port_cells] {
+  if {[string match *lgcp* [get_property $cell ref_name]]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin is_register_clock]
+        && [dict exists [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk slow]} {
+      lappend port_clock_pins $pin
+    }
+  }
+}
+set delayed 0
+for {set round 1} {$round <= 6} {incr round} {
+  estimate_parasitics -placement
+  set floor [expr {[mean_clock_arrival clk slow] - $::env(CIR_PORT_EARLY)}]
+  set early {}
+  foreach pin $port_clock_pins {
+    if {[clock_arrival_ns $pin] < $floor} {
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      if {[get_property $driver ref_name] in $::post_cts_buffers} {
+        dict set early [get_full_name $driver] $driver
+      }
+    }
+  }
+  if {![dict size $early]} {
+    break
+  }
+  foreach driver [dict values $early] {
+    set leaf [sta::sta_to_db_inst $driver]
+    set input [$leaf findITerm A]
+    lassign [$leaf getLocation] x y
+    set buffer [branch_buffer sg13g2_buf_2 "port_delay_${delayed}" $x $y]
+    [$buffer findITerm A] connect [$input getNet]
+    $input disconnect
+    $input connect [[$buffer findITerm X] getNet]
+    incr delayed
+  }
+  puts [format "post_cts: round %d, %d leaves of port registers clocked before %.3f ns, one buffer each" \
+    $round [dict size $early] $floor]
+}
+puts "post_cts: $delayed buffers in front of port register leaves"
+
+# Take delay buffers out above port registers that the tree clocks late. The tree builder
+# pads a shallow gated tree with delay buffers in front of its gate, and overshoots on the
+# result port's gates. Each round removes the delay buffer nearest to every such register,
+# until its port registers are within CIR_PORT_LATE of the mean at the slow corner.
+proc nearest_delay_buffer {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    if {[string match delaybuf_* [$driver getName]]} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return NULL
+    }
+    set net [$input getNet]
+  }
+  return NULL
+}
+
+set bypassed 0
+for {set round 1} {$round <= 6} {incr round} {
+  estimate_parasitics -placement
+  set ceiling [expr {[mean_clock_arrival clk slow] + $::env(CIR_PORT_LATE)}]
+  set late {}
+  foreach pin $port_clock_pins {
+    if {[clock_arrival_ns $pin] > $ceiling} {
+      set delay [nearest_delay_buffer $pin]
+      if {$delay ne "NULL"} {
+        dict set late [$delay getName] $delay
+      }
+    }
+  }
+  if {![dict size $late]} {
+    break
+  }
+  foreach delay [dict values $late] {
+    set input [[$delay findITerm A] getNet]
+    set output [[$delay findITerm X] getNet]
+    foreach term [$output getITerms] {
+      if {[$term isInputSignal]} {
+        $term disconnect
+        $term connect $input
+      }
+    }
+    odb::dbInst_destroy $delay
+    odb::dbNet_destroy $output
+    incr bypassed
+
+    # Upsize the buffer above, which now drives the removed buffer's loads as well
+    foreach term [$input getITerms] {
+      if {[$term isOutputSignal]} {
+        set above [$term getInst]
+        set master [[$above getMaster] getName]
+        set sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8
+          sg13g2_buf_8 sg13g2_buf_16}
+        if {[dict exists $sizes $master]} {
+          $above swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
+        }
+      }
+    }
+  }
+  puts [format "post_cts: round %d, %d delay buffers taken out above port registers clocked after %.3f ns" \
+    $round [dict size $late] $ceiling]
+}
+puts "post_cts: $bypassed delay buffers taken out above port registers"
+
 estimate_parasitics -placement
 puts "post_cts: before repair"
 report_worst_slack -max -digits 3
