@@ -1,4 +1,4 @@
-Run 14: the sized tree to sign-off, and runs 15 to 17
+Run 14: the sized tree to sign-off, and runs 15 to 18
 =====================================================
 
 Run 14 was ``make signoff`` from a clean checkout of ``e90d057``: run 13's design (the sized tree of trial
@@ -110,3 +110,20 @@ threads. At the floorplan it read::
 
 It was stopped in placement once run 14's port skew was read, and run 18 took its place with the unsized
 tree.
+
+Run 18 (``ca10a46``) ran alone on twelve threads. Its tree stage, read with the own clock report on the
+placement's estimate, showed that the unsized tree does not keep the port registers together either::
+
+    port registers   clk       slow     370    4.033    3.413    4.321    0.908    3.888    0.500
+
+The early ones were the 65 sample input registers under ``u_fold_path.u_main_gate`` (3.413 to 3.662 ns),
+which sit near the gate at the root of the deepest gated tree. The late ones were the result port's output
+registers (4.131 to 4.205 ns) and its seven address registers (4.321 ns), whose gate the tree builder had
+put behind six delay buffers to match the deeper trees. Trials of the tree stage on run 18's placed database
+gave the same pattern with buf_8 leaves of 24 sinks (3.365 to 4.091 ns), with a buf_16 trunk (3.381 to
+4.074 ns) and with the builder's level balancing, which changed nothing. Run 18 was stopped in global
+routing, and the tree stage gained a step that brings the port registers to within 0.25 ns of the mean.
+On run 18's placement that step added 11 buffers in front of early leaves and took out 2 delay buffers,
+and left the port registers between 3.653 and 3.953 ns against a mean of 3.890 ns, with a worst clock-pin
+slew of 130.8 ps at the typical corner. A first version that took out delay buffers without upsizing the
+buffer above them left 163.8 ps on the output gate's clock pin.

@@ -209,3 +209,12 @@ clocks.
      - not run
      - not run
      - not measured
+   * - 18 unsized tree, frozen outline, one command
+     - ``ca10a46``
+     - stopped in global routing; port registers up to 0.475 ns from the mean after the tree
+     - +0.068 (tree stage)
+     - 0.000 (tree stage)
+     - +0.000 fast (tree stage)
+     - not read
+     - not run
+     - 818,988
