@@ -118,7 +118,14 @@ land elsewhere, the analysis must be repeated with your feed points.
 
 With these feed points sign-off read a static drop of 0.182% (2.19 mV) in run 11, on the activity of the
 testbench's ``workload`` run at the typical corner. The block then takes 74.2 mW, of which 21.4 mW are in
-the SRAMs and 22.9 mW in the clock network.
+the SRAMs and 22.9 mW in the clock network. That power is an average over a workload that spends 19% of
+its time folding and 66% sweeping. The fold phase alone drew 113 mW and the sweep 89 mW (run 12, sign-off's
+power check on each phase's window), so size the supply for the fold rather than for the average.
+
+Release 1.1, which is not signed off yet, took 54.9 mW on the same workload in run 14, 6.5 mW of it in the
+clock network, with a static drop of 0.091%. Its clock tree also moves the block's insertion delay: the
+mean register latency was 4.09 ns at the slow corner in run 14 against 2.81 ns here, so the 1.1 views,
+once delivered, will need new chip-level clock budgets.
 
 Pins
 ----

@@ -218,3 +218,12 @@ clocks.
      - not read
      - not run
      - 818,988
+   * - 19 port registers balanced after the tree, one command
+     - ``5dc62aa``
+     - global routing's repair: setup met, 634 hold endpoints still being repaired; no sign-off
+     - +0.071 (global route repair)
+     - 0.000 (global route repair)
+     - -0.509 fast (global route repair, still running)
+     - not read
+     - not run
+     - not measured

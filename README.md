@@ -6,13 +6,17 @@ banks, tracks the carrier with a frequency loop, correlates the folded symbol wi
 lags and hands the results and their peak to the time-of-arrival engine. It is one flat block in IHP SG13G2
 at 142.6 MHz, about 40,000 cells plus eight two-port 256x32 SRAMs.
 
-![Routed layout, run 12](runs/12_final.png)
+![Routed layout, run 14](runs/14_final.png)
 
-The block is **signed off**: `make signoff` in one command from a clean checkout of the release tag `v1.0`
-(run 12, 2 hours 36 minutes on eight threads) rebuilds it from synthesis to GDS and views and ends with
-`SIGNOFF PASS` for `nakara_cir` in `func` and `shift` at every corner, 30 checks passed and none open, and
-with every own check passing. Run 12 repeats run 11, the first release run, figure for figure, and its
-views equal run 11's. The flow's timing equals sign-off's to the picosecond.
+Release 1.0 (commit `11f8d70`) is **signed off**: `make signoff` in one command from a clean checkout of
+that commit (run 12, 2 hours 36 minutes on eight threads) rebuilds it from synthesis to GDS and views and
+ends with `SIGNOFF PASS` for `nakara_cir` in `func` and `shift` at every corner, 30 checks passed and none
+open, with every own check passing.
+
+Release 1.1, which recovers power on the same design, is **not signed off**. Its changes cut the bench
+workload's power from 74.2 to 54.9 mW against the 63.0 mW goal (run 14, pictured), but that run failed
+sign-off on 1 ps of setup and on the die area, and no run of the commit that mends both (`5dc62aa`) has
+reached sign-off yet. The section Release 1.1 gives the state.
 
 ## RTL freeze
 
@@ -20,6 +24,11 @@ The RTL is frozen at commit `d8f2862`. It synthesizes to 39,860 cells and 633,09
 with scan flops) beside 770,133 um2 of macros, which at 46% utilization gives a die of 2101.92 x 1682.10 um
 with a north-east keep-out of 462.72 x 472.50 um. An RTL change now needs a reason from a report, a review or
 a failing test, as the specification says under Floorplan.
+
+Release 1.1 changes the RTL twice, each time for a reason that the power table of run 12 gave: the lag
+rows' gates stay closed on steps whose code element is zero (`535b62d`), and the fold banks and the
+unpermute see the read-data registers only while those hold their own reader's word (`e90d057`). The
+outline stays that of the freeze, which the flow now keeps instead of solving it again.
 
 Two cell counts appear in sign-off's figures. `logic_cells` (39,860) counts the synthesized cells without
 the 11,858 buffers that ABC inserts, which the floorplan removes before placement; this is the size that the
@@ -29,8 +38,9 @@ repairs and the tie cells are added.
 
 ## Targets and results
 
-Each figure below is from run 12, the release's `make signoff` at `v1.0`. Run 11, built from `e6054e3`
-with the same design, constraints and flow files, gave the same figures.
+Each figure below is from run 12, release 1.0's `make signoff` at `11f8d70`, which is the signed-off release.
+Run 11, built from `e6054e3` with the same design, constraints and flow files, gave the same figures. The
+power row also gives release 1.1's best figure so far, from run 14, which is not signed off.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -44,7 +54,7 @@ with the same design, constraints and flow files, gave the same figures.
 | Timing models against the flat block, port paths | within 0.020 ns | at most 1.3 ps, both corners | run 12, `11f8d70` |
 | Four path groups, slow corner | setup and hold >= 0 | sram_to_unpermute +1.578, unpermute_to_port +0.872, fold +0.831, correlator +0.079 ns setup (closed) | run 12, `11f8d70` |
 | Static IR drop | < 3% per rail | 0.182% (2.19 mV), feed points at the assumed chip TopMetal2 crossings (closed) | run 12, `11f8d70` |
-| Power, bench workload, typical corner | (reported) | 74.2 mW, 21.4 mW of it in the banks and 22.9 mW in the clock | run 12, `11f8d70` |
+| Power, bench workload, typical corner | at most 63.0 mW from release 1.1 | 1.0: 74.2 mW (clock 22.9, banks 21.4, registers 17.6, other logic 12.3); 1.1 so far: 54.9 mW (clock 6.5, banks 21.4, registers 16.5, other logic 10.5), not signed off | 1.0: run 12, `11f8d70`; 1.1: run 14, `e90d057` |
 | DRC (kit deck, main rules), LVS, antennas | clean | 0 DRC markers, LVS clean, antennas clean (closed) | run 12, `11f8d70` |
 | Global and detailed route | no overflow, no violations | 0 overflow; 0 violations, also after the repair round (closed) | run 12, `11f8d70` |
 | Bank clock lead over the mean register, slow corner | 1.2 ns planned | 1.457 ns (listed below) | run 12, `11f8d70` |
@@ -58,21 +68,42 @@ with the same design, constraints and flow files, gave the same figures.
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | run 12, `11f8d70` |
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches | run 12, `11f8d70` |
 
+## Release 1.1
+
+Release 1.1 keeps release 1.0's function, clocks, modes, constraints, outline and pins, and saves power in
+the clock tree and in logic that moved without need. The candidate is commit `5dc62aa`. Its changes:
+
+- The clock tree is built from `sg13g2_buf_8` with `sg13g2_buf_4` leaves of up to 16 sinks within 80 um and
+  no dummy loads, where 1.0 used `sg13g2_buf_16` at every level with leaves of 8. A step after the tree
+  brings the registers on port paths to within 0.25 ns of the mean register.
+- The lag rows' gates stay closed on steps whose code element is zero, and the fold banks and the
+  unpermute see the read-data registers only while those hold their own reader's word.
+- The flow keeps the frozen outline, repairs the routed database in up to six rounds with 0.05 ns of hold
+  margin, runs on twelve threads, and `make signoff` records sign-off's figures in `runs/signoff.csv`.
+- New own checks: the power table by kind, unit and clock subtree (`make power-table`), the clock gate
+  activity check (`make gate-activity`, also in CI) and the power of each phase of the workload
+  (`make power-phases`).
+
+Where it stands, from the run records in `runs/`:
+
+| Run | Commit | Result |
+|---|---|---|
+| 14 | `e90d057` | `SIGNOFF FAIL`, 27 passed: setup -0.001 ns on one endpoint after three repair rounds, die area 3.5484e6 um2 against at most 3.5357e6; power 54.9 mW, port skew 0.499 ns against 0.5 |
+| 18 | `ca10a46` | stopped after the tree: port registers up to 0.475 ns from the mean on the placement's estimate |
+| 19 | `5dc62aa` | stopped in global routing, where the repair met setup (+0.071 ns) but found 634 hold endpoints down to -0.843 ns at the fast corner and was still working through them |
+
+What is open for 1.1: a run of `5dc62aa` or its successor through sign-off, the cause of run 19's hold
+misses after global routing (the tree stage had read +0.042 ns), and the release record. No view of 1.1
+is delivered.
+
 ## Release 1.0
 
-Version 1.0 is the tag `v1.0` (commit `11f8d70`). Its verdict is run 12: `make signoff` from a clean
-checkout of the tag gave `SIGNOFF PASS` (30 checks passed, none open) and every own check passed, and the
-views it wrote carry a manifest naming commit `11f8d70` and run 12. Its design, constraints and flow files
-equal those of `e6054e3`, from which run 11 was built: run 11's own sign-off ended `SIGNOFF FAIL` only on two
-pending rows for misses that it had closed, and passed once commit `e575922` removed them. Run 12's
-figures and views equal run 11's: LEF, netlist, Liberty, SDC and pin order by checksum, SPEF line by line
-apart from the `*DATE` line, GDS apart from its time stamps. The run records in `runs/` give the details.
-
-The delivered files, from `make views` in `build/views/`, are `nakara_cir.gds`, `nakara_cir.lef`,
-`nakara_cir_slow.lib`, `nakara_cir_fast.lib`, `nakara_cir.v`, `nakara_cir_slow.spef`,
-`nakara_cir_fast.spef`, `nakara_cir_func.sdc`, `nakara_cir_shift.sdc`, `nakara_cir_pin_order.cfg` and
-`MANIFEST`. The integration notes describe them. No sign-off item is listed as a miss; the weaknesses that
-stay are listed under Open items below.
+Release 1.0 is commit `11f8d70`. Tags do not carry in this repository, so each release is named by its
+commit. Its verdict is run 12: `make signoff` from a clean checkout of `11f8d70` gave `SIGNOFF PASS` (30
+checks passed, none open) and every own check passed, at 74.2 mW on the workload. To rebuild it, check out
+`11f8d70` in a fresh clone, link `build/` to an empty folder and run `make signoff`, which runs the flow on
+eight threads and sign-off without `--record`. Its figures and views equal run 11's, which was built from
+`e6054e3` with the same design, constraints and flow files.
 
 ## Using the repository
 
@@ -82,7 +113,7 @@ its Python module and Python 3 with NumPy.
 
 The test command is `make ci` (CI runs it as `.ci/run`). It runs the model self-test, the four-state reset
 simulation in Icarus, the keep-out GDS check on a bad input, `signoff run signoff/nakara_cir.toml --only
-lock,design,bench,coverage,mutants`, the flow through placement with its checks (`make flow-ci`:
+lock,design,bench,coverage,mutants`, the clock gate activity check, the flow through placement with its checks (`make flow-ci`:
 unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, and the own
 floorplan and scan check), and `signoff run --early` on the placed database. It takes about 20 minutes.
 
@@ -97,12 +128,16 @@ floorplan and scan check), and `signoff run --early` on the placed database. It 
 | `make flow-report` | placed timing, path groups, utilization and picture |
 | `make check-floorplan` | own check of the floorplan and scan targets |
 | `make flow-cts`, `flow-grt`, `flow-route` | later flow stages, each from the saved database of the stage before |
-| `make flow-eco` | repair on the extracted routed database, with up to two more rounds where anything is still open, then fill, final database and GDS (variant `eco`, the delivered one) |
+| `make clock-estimate` | clock tree power and clock-pin slew at the typical corner on the tree's database, with a sign-off run's workload activity |
+| `make flow-eco` | repair on the extracted routed database, with up to five more rounds where anything is still open, then fill, final database and GDS (variant `eco`, the delivered one) |
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC, pin order |
 | `make correlate` | the 20 worst slow-corner endpoints timed with sign-off's SPEF and with the flow's, after a sign-off run |
 | `make model-check` | each timing model against the flat block on the port paths, one corner and side a session |
-| `make own-checks` | scan shift simulation, clock report, pin order, routed path groups, correlation, timing models, floorplan and keep-out GDS checks, reset simulation |
-| `make signoff` | the whole rebuild from synthesis to GDS and views, `signoff run signoff/nakara_cir.toml` and the own checks (2 hours 36 minutes on eight threads, run 12) |
+| `make own-checks` | scan shift simulation, clock report, pin order, routed path groups, correlation, timing models, floorplan and keep-out GDS checks, power table, clock gate activity, reset simulation |
+| `make power-table` | the workload's power by kind, unit and clock subtree from sign-off's per-instance power, with its test on bad inputs |
+| `make gate-activity` | each clock gate's open cycles against its registers' loads on the workload, and the four enable mutants failing it |
+| `make power-phases` | sign-off's power check on each phase of the workload (idle, fold, drain, sweep, read-back), after a sign-off run |
+| `make signoff` | the whole rebuild from synthesis to GDS and views, `signoff run signoff/nakara_cir.toml --record` and the own checks (2 hours 36 minutes on eight flow threads for release 1.0, run 12) |
 
 ## Layout of the repository
 
@@ -114,20 +149,36 @@ floorplan and scan check), and `signoff run --early` on the placed database. It 
 | `constraints/` | the SDC for the func and shift modes |
 | `flow/` | ORFS settings, the project's hooks and the repair stage |
 | `scripts/` | own checks |
-| `signoff/` | sign-off configuration, the specification's limits and the open items |
+| `signoff/` | sign-off configuration, the specification's limits, the open items and the workload phases' configurations |
 | `doc/` | specification, interface specification, design review, integration notes |
 | `runs/` | run table, run records and sign-off's recorded figures |
 
 ## Open items
 
-No sign-off item is open, and `signoff/pending` holds no row. What stays:
+Release 1.0 has no open sign-off item. For release 1.1, `signoff/pending` lists run 14's two misses with
+their causes, and the section Release 1.1 gives what is still to be run. What else stays:
 
-- The bank clock branch leads the mean register by 1.457 ns at the slow corner after routing, where 1.2 ns
-  was planned (runs 11 and 12). Hold at the banks and the read path are met with it.
+- The bank clock branch leads the mean register by 1.457 ns at the slow corner after routing in release
+  1.0 (runs 11 and 12) and by 1.380 ns in run 14, where 1.2 ns was planned. Hold at the banks and the read
+  path are met with it.
+- The registers on port paths lay 0.499 ns from their mean arrival in run 14, against sign-off's 0.5 ns.
+  The candidate's tree stage brings them within 0.25 ns on the placement's estimate, which routing has not
+  yet confirmed.
+- Sign-off's mutant check still leaves the four clock-gate enable mutants as survivors, because the locked
+  testbench may not look inside the block. The own clock gate activity check fails on each of them.
+- The SRAM figure rests on the macro's Liberty, whose read and write power is conditioned on two enables
+  that the power tool takes as independent. Weighted by their length, the phases of run 12's workload sum
+  to 29 mW of SRAM power against the whole run's 21.4 mW, so the whole-run figure is lower than the banks'
+  accesses would give.
+- Sizing every tree buffer down to its load took the clock network to 6.5 mW (run 14) but slowed the delay
+  buffers that balance the gated trees, and is not used in the candidate.
+- The gate activity check simulates a Yosys-elaborated copy of the RTL, and holds the sample and result
+  address ports at their last used values where the interface leaves them undefined, because the
+  testbench drives random data there.
+- The read-data isolation took coverage from 100% of lines and 99.6% of branches to 99.7% and 97.3%
+  (run 14), above the specification's 90%.
 - The hand-off Liberty models written before commit `ed618be` have no wire delay.
 - The planned size was corrected from 33,000 to about 40,000 cells (run 01).
-- Four mutant survivors are clock-gate enables that only open gates more often than needed, which no port
-  shows and sign-off's proof does not settle on this design; the testbench notes list them.
-- The repair stage's estimate before routing was off by up to 0.7 ns in run 10's trial A; the committed
-  stage times new cells after placing them, and its margin of 0.1 ns absorbed the 0.072 ns that routing
-  took back in runs 11 and 12, which is not a guarantee for another database.
+- The repair on the routed database estimates its new cells before they are routed. In run 14 each round
+  read about +0.11 ns and routing took it to -0.393, -0.200 and -0.001 ns, so the candidate allows up to
+  six rounds. That is not a guarantee for another database.
