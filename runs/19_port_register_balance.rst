@@ -36,7 +36,11 @@ Run 14 found 165 hold endpoints at the same stage and ended at +0.045 ns. The mi
 banks' registers, between the read-data registers and ``folded`` and between the permute and
 ``staged_sample``, whose launch and capture clocks pass through different chains of delay buffers. The path
 from ``g_bank[4].read_word[8]`` to ``u_fold_path.g_bank[4].u_bank.folded[9]`` read +0.054 ns of hold at the
-fast corner on the tree stage's database, so the difference arises with the globally routed nets. Its cause was not found. After 40 iterations in about 30 minutes the
+fast corner on the tree stage's database, so the difference arises with the globally routed nets. Run 18,
+on the same placement without the port step, had already found 526 hold endpoints down to -0.719 ns at this
+stage, and run 15 (eight threads, the die solved from the area) 125 down to -0.120 ns. The misses therefore
+come with the placement that twelve threads and the frozen outline gave, not with the port step. Their cause
+in that placement was not found. After 40 iterations in about 30 minutes the
 repair had taken the total from -111.2 to -88.6 ns, and at that pace the run could not have finished
 sign-off within the session, so it was left to run without a verdict. Run 19 has no sign-off result and
 no views.

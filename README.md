@@ -93,8 +93,8 @@ Where it stands, from the run records in `runs/`:
 | 19 | `5dc62aa` | stopped in global routing, where the repair met setup (+0.071 ns) but found 634 hold endpoints down to -0.843 ns at the fast corner and was still working through them |
 
 What is open for 1.1: a run of `5dc62aa` or its successor through sign-off, the cause of run 19's hold
-misses after global routing (the tree stage had read +0.042 ns), and the release record. No view of 1.1
-is delivered.
+misses after global routing (the tree stage had read +0.042 ns; run 18 on the same placement had 526, and
+run 15 on eight threads with the solved die 125), and the release record. No view of 1.1 is delivered.
 
 ## Release 1.0
 
