@@ -687,15 +687,17 @@ The flow builds the ``clk`` tree in three steps, and ``ring_clk`` gets its tree 
 2. The tree builder builds both trees from ``sg13g2_buf_8`` with ``sg13g2_buf_4`` leaves, each leaf taking
    up to 16 sinks within 80 um, with buffers every 100 um and no dummy loads. Its own repair after the
    tree is skipped.
-3. After the tree, a script splits the clock nets that cross a macro row, sizes every tree buffer to its
-   load, hangs the banks on a branch of their own, and then repairs setup and hold.
+3. After the tree, a script splits the clock nets that cross a macro row, hangs the banks on a branch of
+   their own, and then repairs setup and hold.
 
-Each tree buffer is sized from the leaves up to the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16``
-whose loads see at most 0.16 ns of slew at the slow corner, and then upsized from the root down wherever a
-smaller driver above has slowed its input edge. The slew bound keeps the clock pins under the 150 ps limit at
-the typical corner. A sized tree drives only what hangs below it, so the clock power falls with the load
-instead of being set by the largest buffer. Release 1.0 built every level from ``sg13g2_buf_16`` with
-clusters of 8 sinks, and its tree took 19.0 mW of the workload's 74.2 mW (run 12).
+Release 1.0 built every level from ``sg13g2_buf_16`` with clusters of 8 sinks, and its tree took 19.0 mW of
+the workload's 74.2 mW (run 12). The buf_8 trunk with buf_4 leaves drives the same sinks with half the
+drive, within the 150 ps clock-pin slew limit at the typical corner. Sizing every buffer down to its load
+as well, to 0.16 ns of slew at the slow corner, took the tree's estimate from 9.8 to 6.5 mW, but it slowed
+the chains of delay buffers that balance the ungated registers against the gated trees. The mean register
+latency rose from 3.4 to 4.3 ns at the slow corner after the tree, where the 5% derate on the clock paths
+grows with it, and run 13, built that way, had -0.125 ns of setup slack after global routing where run 12
+had +0.040 ns. That step is therefore not taken.
 
 A clock net is split when its driver is a tree buffer (a clock or delay buffer) and a bank lies between the
 driver and some of its sinks. The tree builder puts branch points inside the center bar, and legalizing

@@ -114,16 +114,12 @@ export CIR_SCAN_HOP = 60
 # margin, and gives the read path the same time.
 #
 # The tree is built from buf_8 with buf_4 leaves, each leaf taking up to 16 sinks within
-# 80 um, and without dummy loads. post_cts.tcl then sizes every buffer, from the leaves
-# up, to the smallest of CIR_CLOCK_BUFFERS whose loads see at most CIR_CLOCK_SLEW at the
-# slow corner. In release 1.0 every buffer was buf_16, and the tree took 19 mW of the
-# workload's 74.2 mW.
+# 80 um, and without dummy loads. In release 1.0 every buffer was buf_16, and the tree took
+# 19 mW of the workload's 74.2 mW.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -distance_between_buffers 100 \
   -buf_list {sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 \
   -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_size 16 -sink_clustering_max_diameter 80 \
   -dont_use_dummy_load
-export CIR_CLOCK_BUFFERS = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
-export CIR_CLOCK_SLEW = 0.16
 export PRE_CTS_TCL = $(FLOW_DIR)/sram_clock_detach.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
