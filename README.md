@@ -90,7 +90,7 @@ Where it stands, from the run records in `runs/`:
 |---|---|---|
 | 14 | `e90d057` | `SIGNOFF FAIL`, 27 passed: setup -0.001 ns on one endpoint after three repair rounds, die area 3.5484e6 um2 against at most 3.5357e6; power 54.9 mW, port skew 0.499 ns against 0.5 |
 | 18 | `ca10a46` | stopped after the tree: port registers up to 0.475 ns from the mean on the placement's estimate |
-| 19 | `5dc62aa` | stopped in global routing, where the repair met setup (+0.071 ns) but found 634 hold endpoints down to -0.843 ns at the fast corner and was still working through them |
+| 19 | `5dc62aa` | no verdict: after global routing its repair met setup (+0.071 ns) and was still working through 634 hold endpoints, down to -0.843 ns at the fast corner |
 
 What is open for 1.1: a run of `5dc62aa` or its successor through sign-off, the cause of run 19's hold
 misses after global routing (the tree stage had read +0.042 ns; run 18 on the same placement had 526, and
