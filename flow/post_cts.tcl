@@ -43,6 +43,123 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [$inst getBBox]
   }
 }
+proc crosses_macro {ax ay bx by} {
+  foreach box $::post_cts_macro_boxes {
+    if {[$box yMin] >= min($ay, $by) && [$box yMax] <= max($ay, $by)
+        && [$box xMin] < max($ax, $bx) && [$box xMax] > min($ax, $bx)} {
+      return 1
+    }
+  }
+  return 0
+}
+set ::post_cts_macro_boxes $macro_boxes
+
+# Bring back tree buffers that legalizing put across a bank from both their driver and their
+# loads. The tree builder puts its delay chains on branch points inside the center bar, and
+# legalizing sends each buffer of a chain to whichever edge of the bar is nearer, so that a
+# chain can cross the bar at every link. The placement's estimate takes each crossing as a
+# straight wire, but the router goes round the banks, about 2 mm for a 0.3 mm crossing, and
+# in run 19 the chain in front of one fold bank's gate crossed four times and clocked its
+# registers 0.8 ns late at the fast corner after global routing. A buffer whose driver and
+# loads all lie on one side, away from it, moves to their center. Passes repeat until no
+# buffer moves, since a move can leave its neighbours stranded in turn.
+proc tree_buffer_links {inst} {
+  set driver NULL
+  set loads {}
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    if {[$term isInputSignal]} {
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+    } elseif {[$term isOutputSignal]} {
+      foreach other [$net getITerms] {
+        if {$other ne $term} {
+          lappend loads $other
+        }
+      }
+    }
+  }
+  return [list $driver $loads]
+}
+set moved 0
+for {set pass 1} {$pass <= 20} {incr pass} {
+  set moved_now 0
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $::post_cts_buffers [[$inst getMaster] getName]] < 0} {
+      continue
+    }
+    lassign [tree_buffer_links $inst] driver loads
+    if {$driver eq "NULL" || ![llength $loads]} {
+      continue
+    }
+    lassign [$inst getLocation] bx by
+    set points {}
+    foreach term [concat [list $driver] $loads] {
+      lassign [$term getAvgXY] - x y
+      lappend points [list $x $y]
+    }
+    set across 1
+    foreach point $points {
+      if {![crosses_macro $bx $by {*}$point]} {
+        set across 0
+        break
+      }
+    }
+    if {!$across} {
+      continue
+    }
+    set one_side 1
+    foreach a $points {
+      foreach b $points {
+        if {[crosses_macro {*}$a {*}$b]} {
+          set one_side 0
+        }
+      }
+    }
+    if {!$one_side} {
+      continue
+    }
+    set sx 0
+    set sy 0
+    foreach point $points {
+      incr sx [lindex $point 0]
+      incr sy [lindex $point 1]
+    }
+    set sx [expr {$sx / [llength $points]}]
+    set sy [expr {$sy / [llength $points]}]
+
+    # A center inside a bank would let legalizing pick either edge again: take the point
+    # nearest to it instead
+    foreach box $::post_cts_macro_boxes {
+      if {$sx > [$box xMin] && $sx < [$box xMax] && $sy > [$box yMin] && $sy < [$box yMax]} {
+        set best {}
+        foreach point $points {
+          set distance [expr {abs([lindex $point 0] - $sx) + abs([lindex $point 1] - $sy)}]
+          if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance {*}$point]
+          }
+        }
+        lassign $best - sx sy
+        break
+      }
+    }
+    $inst setLocation $sx $sy
+    $inst setPlacementStatus PLACED
+    incr moved_now
+  }
+  incr moved $moved_now
+  if {!$moved_now} {
+    break
+  }
+}
+puts "post_cts: $moved tree buffers moved back beside their driver and loads in $pass passes"
+
 set split_nets 0
 set split_sinks 0
 foreach net [$block getNets] {
@@ -77,6 +194,23 @@ foreach net [$block getNets] {
     continue
   }
   set source [$driver getInst]
+
+  # With every load across, the driver itself moves over to them
+  if {[llength $far] == [llength [$net getITerms]] - 1} {
+    set x 0
+    set y 0
+    foreach term $far {
+      lassign [$term getAvgXY] - sx sy
+      incr x $sx
+      incr y $sy
+    }
+    $source setLocation [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]
+    $source setPlacementStatus PLACED
+    incr split_nets
+    incr split_sinks [llength $far]
+    puts [format "post_cts: moved %s over to its %d loads" [$source getName] [llength $far]]
+    continue
+  }
   set input NULL
   foreach term [$source getITerms] {
     if {[$term isInputSignal]} {
