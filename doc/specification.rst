@@ -699,9 +699,10 @@ The flow builds the ``clk`` tree in three steps, and ``ring_clk`` gets its tree 
 2. The tree builder builds both trees from ``sg13g2_buf_8`` with ``sg13g2_buf_4`` leaves, each leaf taking
    up to 16 sinks within 80 um, with buffers every 100 um and no dummy loads. Its own repair after the
    tree is skipped.
-3. After the tree, a script splits the clock nets that cross a macro row, hangs the banks on a branch of
-   their own, brings the registers on port paths to within 0.25 ns of the mean register, and then repairs
-   setup and hold.
+3. After the tree, a script moves tree buffers back to the side of the banks where their driver and
+   loads lie, splits the clock nets that cross a macro row, hangs the banks on a branch of their own,
+   brings the registers on port paths to within 0.25 ns of the mean register, and then repairs setup
+   and hold.
 
 Release 1.0 built every level from ``sg13g2_buf_16`` with clusters of 8 sinks, and its tree took 19.0 mW of
 the workload's 74.2 mW (run 12). The buf_8 trunk with buf_4 leaves drives the same sinks within the 150 ps
@@ -720,12 +721,21 @@ a port register more than 0.25 ns early, one a round, and takes out the delay bu
 register more than 0.25 ns late, upsizing the buffer above it, which then drives the removed buffer's
 loads.
 
-A clock net is split when its driver is a tree buffer (a clock or delay buffer) and a bank lies between the
-driver and some of its sinks. The tree builder puts branch points inside the center bar, and legalizing
-moves them to one edge of it, from which they reach the far sinks round the bar. A copy of the driver is
-placed at the center of the far sinks and drives them. It is fed from the driver's input net, or from the
-driver's output when the input net already has 8 loads. The split took the clock-pin slew at the typical
-corner from 419 ps in run 06 to 90.6 ps in run 07.
+The tree builder puts branch points inside the center bar, and legalizing moves each to the nearer edge
+of it, from which it reaches loads on the far side round the banks. The placement's estimate takes such a
+crossing as a straight wire, while the global router goes round the bank row: in run 19 crossings of
+about 0.3 mm were routed in 1.9 to 2.3 mm. A delay chain whose buffers fell on alternate edges crossed at
+every link, and the chain in front of fold bank 4's gate, with four crossings, clocked its registers
+0.8 ns later at the fast corner after global routing than the tree stage had estimated. The script
+therefore first moves every tree buffer whose driver and loads all lie across a bank from it, and on one
+side, to their center (or, where that center falls inside a bank, to the nearest of them), and repeats
+until no buffer moves.
+
+A clock net is then split when its driver is a tree buffer (a clock or delay buffer) and a bank lies
+between the driver and some of its sinks. A copy of the driver is placed at the center of the far sinks
+and drives them. It is fed from the driver's input net, or from the driver's output when the input net
+already has 8 loads. Where every sink is across, the driver itself moves to them instead. The split took
+the clock-pin slew at the typical corner from 419 ps in run 06 to 90.6 ps in run 07.
 
 The bank branch has one ``sg13g2_buf_16`` at the die center, one ``sg13g2_buf_8`` for each pair of banks
 that face the same band, and one ``sg13g2_buf_4`` 25 um in front of each bank's clock pins, which drives
