@@ -699,8 +699,8 @@ The flow builds the ``clk`` tree in three steps, and ``ring_clk`` gets its tree 
 2. The tree builder builds both trees from ``sg13g2_buf_8`` with ``sg13g2_buf_4`` leaves, each leaf taking
    up to 16 sinks within 80 um, with buffers every 100 um and no dummy loads. Its own repair after the
    tree is skipped.
-3. After the tree, a script moves tree buffers back to the side of the banks where their driver and
-   loads lie, splits the clock nets that cross a macro row, hangs the banks on a branch of their own,
+3. After the tree, a script stacks the delay chains that cross the banks on their drivers, moves tree
+   buffers back to the side of the banks where their driver and loads lie, splits the clock nets that cross a macro row, hangs the banks on a branch of their own,
    brings the registers on port paths to within 0.25 ns of the mean register, and then repairs setup
    and hold.
 
@@ -724,12 +724,14 @@ loads.
 The tree builder puts branch points inside the center bar, and legalizing moves each to the nearer edge
 of it, from which it reaches loads on the far side round the banks. The placement's estimate takes such a
 crossing as a straight wire, while the global router goes round the bank row: in run 19 crossings of
-about 0.3 mm were routed in 1.9 to 2.3 mm. A delay chain whose buffers fell on alternate edges crossed at
-every link, and the chain in front of fold bank 4's gate, with four crossings, clocked its registers
-0.8 ns later at the fast corner after global routing than the tree stage had estimated. The script
-therefore first moves every tree buffer whose driver and loads all lie across a bank from it, and on one
-side, to their center (or, where that center falls inside a bank, to the nearest of them), and repeats
-until no buffer moves.
+about 0.3 mm were routed in 1.9 to 2.3 mm. The tree builder's delay buffers, which it adds to balance the
+branches, come in chains of buffers that each drive the next; legalizing put the links of one chain on
+alternate edges, and the chain in front of fold bank 4's gate clocked its registers 0.8 ns later at the
+fast corner after global routing than the tree stage had estimated. The script therefore stacks every
+chain of delay buffers that crosses a bank anywhere between its driver and its last buffer on its
+driver, the branch point that it delays, and repeats until no chain moves. It then moves every other tree
+buffer whose driver and loads all lie across a bank from it, and on one side, to their center (or, where
+that center falls inside a bank, to the nearest of them).
 
 A clock net is then split when its driver is a tree buffer (a clock or delay buffer) and a bank lies
 between the driver and some of its sinks. A copy of the driver is placed at the center of the far sinks

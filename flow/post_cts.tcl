@@ -87,114 +87,76 @@ proc tree_buffer_links {inst} {
   }
   return [list $driver $loads]
 }
-# The tree's buffers still stand where the builder put them, some inside the bar: legalize
-# them first, so that each stands on the edge that the final placement gives it.
-detailed_placement
-
+# The tree stage has legalized the tree before this script: each buffer stands on the edge
+# of the bar that the final placement gives it.
 proc is_tree_buffer {inst} {
   return [expr {[lsearch -exact $::post_cts_buffers [[$inst getMaster] getName]] >= 0}]
 }
 
-# Center of a list of pins, or the pin nearest to it where the center falls inside a bank
-proc pins_center {terms} {
-  set sx 0
-  set sy 0
-  foreach term $terms {
-    lassign [$term getAvgXY] - x y
-    incr sx $x
-    incr sy $y
-  }
-  set sx [expr {$sx / [llength $terms]}]
-  set sy [expr {$sy / [llength $terms]}]
-  foreach box $::post_cts_macro_boxes {
-    if {$sx > [$box xMin] && $sx < [$box xMax] && $sy > [$box yMin] && $sy < [$box yMax]} {
-      set best {}
-      foreach term $terms {
-        lassign [$term getAvgXY] - x y
-        set distance [expr {abs($x - $sx) + abs($y - $sy)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-          set best [list $distance $x $y]
-        }
-      }
-      return [lrange $best 1 2]
-    }
-  }
-  return [list $sx $sy]
+# The tree builder's delay buffers (delaybuf_*) come in chains of buffers that each drive the
+# next. Their only purpose is delay, so a chain that crosses a bank anywhere between its
+# driver and its last buffer is stacked on its driver, the branch point that it delays,
+# from which its last buffer reaches the loads directly. Passes run from the root down
+# until no chain moves, since a chain moved onto its driver can leave the chain below it
+# crossing in turn. Wire repeaters (clkbuf_*) are left where they are.
+proc is_delay_buffer {inst} {
+  return [expr {[string match delaybuf_* [$inst getName]] && [is_tree_buffer $inst]}]
 }
-
-proc pins_one_side {terms} {
-  foreach a $terms {
-    lassign [$a getAvgXY] - ax ay
-    foreach b $terms {
-      lassign [$b getAvgXY] - bx by
-      if {[crosses_macro $ax $ay $bx $by]} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
-
-# A chain of buffers that each drive one buffer, as the tree builder's delay chains are,
-# goes whole to the side of its last buffer's loads, or of its driver where those loads
-# lie on both sides, so that it crosses a bank once at most
 set chains 0
 set chained 0
-foreach inst [$block getInsts] {
-  if {![is_tree_buffer $inst]} {
-    continue
-  }
-  lassign [tree_buffer_links $inst] driver loads
-  if {$driver ne "NULL" && [is_tree_buffer [$driver getInst]]} {
-    lassign [tree_buffer_links [$driver getInst]] - driver_loads
-    if {[llength $driver_loads] == 1} {
+for {set pass 1} {$pass <= 20} {incr pass} {
+  set moved_now 0
+  foreach inst [$block getInsts] {
+    if {![is_delay_buffer $inst]} {
       continue
     }
+    lassign [tree_buffer_links $inst] driver loads
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set source [$driver getInst]
+    if {[is_delay_buffer $source]} {
+      lassign [tree_buffer_links $source] - source_loads
+      if {[llength $source_loads] == 1} {
+        continue
+      }
+    }
+    set chain [list $inst]
+    while {[llength $loads] == 1 && [is_delay_buffer [[lindex $loads 0] getInst]]
+           && [lsearch -exact $chain [[lindex $loads 0] getInst]] < 0} {
+      set next [[lindex $loads 0] getInst]
+      lappend chain $next
+      lassign [tree_buffer_links $next] - loads
+    }
+    lassign [$driver getAvgXY] - dx dy
+    set points [list [list $dx $dy]]
+    foreach link $chain {
+      lassign [$link getLocation] x y
+      lappend points [list $x $y]
+    }
+    set crossings 0
+    for {set i 1} {$i < [llength $points]} {incr i} {
+      incr crossings [crosses_macro {*}[lindex $points [expr {$i - 1}]] {*}[lindex $points $i]]
+    }
+    if {!$crossings} {
+      continue
+    }
+    lassign [$source getLocation] x y
+    foreach link $chain {
+      $link setLocation $x $y
+      $link setPlacementStatus PLACED
+    }
+    incr moved_now
+    incr chained [llength $chain]
+    puts [format "post_cts: %d delay buffers from %s crossed the banks %d times, stacked on %s" \
+      [llength $chain] [$inst getName] $crossings [$source getName]]
   }
-  set chain [list $inst]
-  set tail_loads $loads
-  while {[llength $tail_loads] == 1 && [is_tree_buffer [[lindex $tail_loads 0] getInst]]
-         && [lsearch -exact $chain [[lindex $tail_loads 0] getInst]] < 0} {
-    set next [[lindex $tail_loads 0] getInst]
-    lappend chain $next
-    lassign [tree_buffer_links $next] - tail_loads
+  incr chains $moved_now
+  if {!$moved_now} {
+    break
   }
-  if {[llength $chain] < 2 || ![llength $tail_loads]} {
-    continue
-  }
-  set points {}
-  if {$driver ne "NULL"} {
-    lassign [$driver getAvgXY] - x y
-    lappend points [list $x $y]
-  }
-  foreach link $chain {
-    lassign [$link getLocation] x y
-    lappend points [list $x $y]
-  }
-  lassign [pins_center $tail_loads] x y
-  lappend points [list $x $y]
-  set crossings 0
-  for {set i 1} {$i < [llength $points]} {incr i} {
-    incr crossings [crosses_macro {*}[lindex $points [expr {$i - 1}]] {*}[lindex $points $i]]
-  }
-  if {$crossings < 2} {
-    continue
-  }
-  if {[pins_one_side $tail_loads] || $driver eq "NULL"} {
-    lassign [pins_center $tail_loads] x y
-  } else {
-    lassign [$driver getAvgXY] - x y
-  }
-  foreach link $chain {
-    $link setLocation $x $y
-    $link setPlacementStatus PLACED
-  }
-  incr chains
-  incr chained [llength $chain]
-  puts [format "post_cts: chain of %d buffers from %s crossed the banks %d times, now at %.0f %.0f" \
-    [llength $chain] [$inst getName] $crossings [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
-puts "post_cts: $chains chains of $chained buffers brought to one side of the banks"
+puts "post_cts: $chains delay chains of $chained buffers stacked on their drivers"
 
 set moved 0
 for {set pass 1} {$pass <= 20} {incr pass} {
