@@ -122,10 +122,11 @@ the SRAMs and 22.9 mW in the clock network. That power is an average over a work
 its time folding and 66% sweeping. The fold phase alone drew 113 mW and the sweep 89 mW (run 12, sign-off's
 power check on each phase's window), so size the supply for the fold rather than for the average.
 
-Release 1.1, which is not signed off yet, took 54.9 mW on the same workload in run 14, 6.5 mW of it in the
-clock network, with a static drop of 0.091%. Its clock tree also moves the block's insertion delay: the
-mean register latency was 4.09 ns at the slow corner in run 14 against 2.81 ns here, so the 1.1 views,
-once delivered, will need new chip-level clock budgets.
+Release 1.1 takes 58.2 mW on the same workload (run 22), 9.7 mW of it in the clock network and 21.4 mW in
+the SRAMs, with a static drop of 0.203% (2.44 mV). Its phases are given under Results. Its clock tree also
+moves the block's insertion delay: the mean register latency on ``clk`` is 3.555 ns at the slow corner and
+1.439 ns at the fast corner in run 22, against 2.810 and 1.248 ns in release 1.0, so chip-level clock
+budgets made for the 1.0 views must be made again for 1.1.
 
 Pins
 ----
@@ -264,6 +265,88 @@ The chain lengths are listed below.
 
 Results
 -------
+
+Release 1.1
+~~~~~~~~~~~
+
+The figures of this subsection come from sign-off of run 22's build at commit ``7130ab1``, which passed with
+no open item, and from run 22's own checks (runs/22_delay_chains.rst). The scan chains are those of
+release 1.0, listed below. Timing is in ``func`` mode unless noted.
+
+.. list-table:: Release 1.1, timing by corner, in ns
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS
+     - Hold WNS
+   * - slow, 1.08 V, 125 C
+     - +0.122
+     - +0.094
+   * - typical, 1.20 V, 25 C
+     - +1.481
+     - +0.090
+   * - fast, 1.32 V, -40 C
+     - +2.113
+     - +0.052
+
+In ``shift`` mode the slow corner has +4.537 ns of setup and the fast corner +0.052 ns of hold.
+
+The mean clock latency of the registers on ``clk`` is 3.555 ns at the slow corner and 1.439 ns at the fast
+corner, and the registers on port paths lie within 0.291 ns of it (sign-off's port skew). On ``ring_clk``
+the mean latency is 1.469 ns at the slow corner. The banks' early branch leads the mean register by
+1.677 ns at the slow corner and 0.676 ns at the fast corner (own clock report).
+
+``make model-check`` on run 22's views, with the plain constraints described under Timing models against
+the block below; slack in ns, flat / model:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Check
+     - Slow
+     - Fast
+   * - ``res_addr`` to its register
+     - setup / hold
+     - 8.799 / -1.927, the same
+     - 7.800 / -0.834, the same
+   * - ``res_rd`` to its register
+     - setup / hold
+     - 8.485 / -2.035, the same
+     - 7.669 / -0.916, the same
+   * - ``s_axis_tdata`` to its register
+     - setup / hold
+     - 8.569 / -1.927, the same
+     - 7.719 / -0.824, the same
+   * - ``sfd_sync`` to its register
+     - setup / hold
+     - 7.750 / -1.769, the same
+     - 7.429 / -0.810, the same
+   * - ``ring_in`` to its register (``ring_clk``, 40 ns)
+     - setup / hold
+     - 40.456 / -0.590, the same
+     - 40.233 / -0.280, the same
+   * - ``res_data`` from its register
+     - setup / hold
+     - 3.166 / 3.401 flat, 3.167 / 3.400 model
+     - 5.439 / 1.429 flat, 5.439 / 1.428 model
+   * - ``res_valid`` from its register
+     - setup / hold
+     - 2.746 / 4.257 flat, 2.747 / 4.255 model
+     - 5.209 / 1.802 flat, 5.210 / 1.800 model
+
+The largest difference is 1.3 ps, on ``res_valid`` at the slow corner.
+
+Power by phase of the workload (``make power-phases`` on run 22's build, sign-off's power check on each
+phase's window, typical corner, runs/power_phases_1.1.txt), in mW: idle 5.8, fold 98.8, drain 13.7,
+sweep 69.4, read-back 39.5, against 8.7, 113.3, 18.4, 88.9 and 45.9 in release 1.0. Size the supply for
+the fold. The script's own check that the phases add up to the whole run failed on this build: without
+the SRAMs the phases come to 3,185.1 nJ against the whole run's 3,219.1 nJ, 1.06% apart against its 1%
+bound. The registers account for it (16.23 mW weighted over the phases against 16.62 mW for the whole
+run); in release 1.0 they were 2% short as well, which the larger clock share then hid.
+
+Release 1.0
+~~~~~~~~~~~
 
 The figures below come from run 11, the first release run, and sign-off of its build, which passed with
 no open item. Run 12, ``make signoff`` in one command from a clean checkout of ``v1.0``, ended with

@@ -20,7 +20,7 @@ ABSTRACT_DONE = $(VIEWS)/work/abstract.done
 SPEF_ENV = SLOW_SPEF=$(VIEWS)/nakara_cir_slow.spef FAST_SPEF=$(VIEWS)/nakara_cir_fast.spef
 
 .PHONY: views own-checks signoff-full scan-shift clock-report pin-order final-report correlate model-check keepout-gds \
-  power-table gate-activity power-phases
+  power-table gate-activity power-phases gate-placement
 
 # Name of the run that the views belong to, for the manifest
 VIEWS_RUN ?= unnamed
@@ -133,6 +133,13 @@ power-table:
 	mkdir -p $(OWN_REPORTS)
 	python3 $(FLOW_PROJECT)/scripts/power_table.py $(SIGNOFF_OUT) --out $(OWN_REPORTS)/power_table.txt
 	bash $(FLOW_PROJECT)/tests/power_table_test.sh $(SIGNOFF_OUT)
+
+# Where each clock gate stands against the registers it clocks: a report, not a check
+gate-placement: $(FINAL_ODB) $(FLOW_ENV)
+	mkdir -p $(OWN_REPORTS)
+	. $(FLOW_ENV) && DESIGN_ODB=$(FINAL_ODB) GATE_REPORT=$(OWN_REPORTS)/gate_placement.txt \
+	  $(HANDOFF_OPENROAD) $(FLOW_PROJECT)/scripts/gate_placement.tcl
+	cat $(OWN_REPORTS)/gate_placement.txt
 
 # Power of each phase of the workload, with sign-off's power check on a window of the run.
 # Not among the own checks, since the five runs take about ten minutes.

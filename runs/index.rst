@@ -2,8 +2,9 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. ``signoff.csv`` holds the figures as
-``signoff run signoff/nakara_cir.toml --record`` wrote them on run 11's build at commit ``e575922``; run
-12's sign-off compared its figures with them and passed. Timing
+``signoff run signoff/nakara_cir.toml --record`` wrote them on run 22's build at commit ``7130ab1``,
+release 1.1's sign-off. Release 1.0's were written on run 11's build at commit ``e575922`` and stand in
+that commit's history; run 12's sign-off compared its figures with them and passed. Timing
 is at the slow corner in func mode with 5% OCV and 0.24 ns setup uncertainty. Placed figures use ideal
 clocks.
 
@@ -227,3 +228,30 @@ clocks.
      - not read
      - not run
      - not measured
+   * - 20 delay chain step, first version, one command
+     - ``77c29f6``
+     - stopped in the tree stage: the step moved no buffer
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - 21 delay chain step, second version, one command
+     - ``97ce2f4``
+     - stopped in the tree stage: the step moved no buffer
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not measured
+   * - 22 delay chains stacked on their drivers, one command
+     - ``89d2b0b``
+     - ``make signoff`` from a clean checkout: every check passed but slack and goals, which failed on stale pending rows; sign-off run again on the same build at ``7130ab1``: SIGNOFF PASS, 29 passed
+     - +0.122 (sign-off)
+     - 0.000 (sign-off)
+     - +0.052 fast (sign-off)
+     - 0
+     - 0
+     - 829,241

@@ -1,16 +1,16 @@
 name,figure,value
 nakara_cir,bench_fold_msps,998.431
 nakara_cir,bench_sweep_cycles,8212
-nakara_cir,cell_area_um2,886735
+nakara_cir,cell_area_um2,829241
 nakara_cir,core_area_um2,3.45611e+06
 nakara_cir,die_area_um2,3.53564e+06
-nakara_cir,excepted_endpoints,3352
+nakara_cir,excepted_endpoints,3358
 nakara_cir,exceptions,10
-nakara_cir,hold_slack_ns,0.026305
+nakara_cir,hold_slack_ns,0.051602
 nakara_cir,max_delays_ns,7
 nakara_cir,period_ns,7.011
-nakara_cir,power_mw,74.249
-nakara_cir,setup_slack_ns,0.078916
-nakara_cir,synth_cells,51722
-nakara_cir,timed_endpoints,28428
-nakara_cir,wire_length_um,3.46228e+06
+nakara_cir,power_mw,58.2315
+nakara_cir,setup_slack_ns,0.121634
+nakara_cir,synth_cells,52619
+nakara_cir,timed_endpoints,28438
+nakara_cir,wire_length_um,3.28746e+06

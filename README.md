@@ -6,17 +6,21 @@ banks, tracks the carrier with a frequency loop, correlates the folded symbol wi
 lags and hands the results and their peak to the time-of-arrival engine. It is one flat block in IHP SG13G2
 at 142.6 MHz, about 40,000 cells plus eight two-port 256x32 SRAMs.
 
-![Routed layout, run 14](runs/14_final.png)
+![Routed layout, run 22](runs/22_final.png)
 
-Release 1.0 (commit `11f8d70`) is **signed off**: `make signoff` in one command from a clean checkout of
+Release 1.1 (commit `7130ab1`) is **signed off**. Its sign-off, on the build of run 22 (`make signoff`
+from a clean checkout of `89d2b0b`, twelve flow threads), ended with `SIGNOFF PASS` for `nakara_cir` in
+`func` and `shift` at every corner, 29 checks passed and none open, and every check of `make own-checks`
+passed. It takes 58.2 mW on the bench workload against the 63.0 mW goal, where release 1.0 took 74.2 mW,
+with the function, clocks, modes, constraints, outline and pins of 1.0. Run 22 itself ended `SIGNOFF
+FAIL` only because `signoff/pending` still listed two misses of an earlier run; `7130ab1` removes those
+rows and changes nothing that the flow reads, and sign-off was run again on run 22's build at that
+commit. The phase power check, which is not among the own checks, fails by 0.06 points (Open items). The
+section Release 1.1 gives the runs.
+
+Release 1.0 (commit `11f8d70`) stays signed off: `make signoff` in one command from a clean checkout of
 that commit (run 12, 2 hours 36 minutes on eight threads) rebuilds it from synthesis to GDS and views and
-ends with `SIGNOFF PASS` for `nakara_cir` in `func` and `shift` at every corner, 30 checks passed and none
-open, with every own check passing.
-
-Release 1.1, which recovers power on the same design, is **not signed off**. Its changes cut the bench
-workload's power from 74.2 to 54.9 mW against the 63.0 mW goal (run 14, pictured), but that run failed
-sign-off on 1 ps of setup and on the die area, and no run of the commit that mends both (`5dc62aa`) has
-reached sign-off yet. The section Release 1.1 gives the state.
+ends with `SIGNOFF PASS`, 30 checks passed and none open, with every own check passing.
 
 ## RTL freeze
 
@@ -28,54 +32,60 @@ a failing test, as the specification says under Floorplan.
 Release 1.1 changes the RTL twice, each time for a reason that the power table of run 12 gave: the lag
 rows' gates stay closed on steps whose code element is zero (`535b62d`), and the fold banks and the
 unpermute see the read-data registers only while those hold their own reader's word (`e90d057`). The
-outline stays that of the freeze, which the flow now keeps instead of solving it again.
+1.1 RTL synthesizes to 40,393 logic cells and 637,475 um2 of logic (727,339 um2 with scan flops). The
+outline stays that of the freeze, which the flow now keeps instead of solving it again; the 1.1 logic
+needs 46.1% of the core outside the keep-out there (run 22's floorplan).
 
-Two cell counts appear in sign-off's figures. `logic_cells` (39,860) counts the synthesized cells without
+Two cell counts appear in sign-off's figures. `logic_cells` (39,860 in 1.0, 40,393 in 1.1) counts the synthesized cells without
 the 11,858 buffers that ABC inserts, which the floorplan removes before placement; this is the size that the
-specification's target refers to. `synth_cells` (51,722) counts every standard cell of the synthesized
+specification's target refers to. `synth_cells` (51,722 in 1.0, 52,619 in 1.1) counts every standard cell of the synthesized
 netlist, those buffers included. The placed block has about 52,000 cells once scan, the clock tree, the
 repairs and the tie cells are added.
 
 ## Targets and results
 
-Each figure below is from run 12, release 1.0's `make signoff` at `11f8d70`, which is the signed-off release.
-Run 11, built from `e6054e3` with the same design, constraints and flow files, gave the same figures. The
-power row also gives release 1.1's best figure so far, from run 14, which is not signed off.
+Release 1.1's figures are from sign-off of run 22's build at `7130ab1` and from run 22's own checks;
+release 1.0's from run 12, its `make signoff` at `11f8d70` (run 11, built from `e6054e3` with the same
+design, constraints and flow files, gave the same figures). Bench figures come from sign-off's bench check
+on the `workload` run.
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Release 1.1, run 22 | Release 1.0, run 12 |
 |---|---|---|---|
-| Main clock, slow corner, 5% OCV, 0.24 ns uncertainty | 7.011 ns, setup WNS >= 0 | +0.079 ns (closed; run 09 -0.033) | run 12, `11f8d70` |
-| Setup, typical and fast corners; `shift` mode | >= 0 | +1.338 and +2.007 ns; `shift` +4.628 ns slow (closed) | run 12, `11f8d70` |
-| Hold, every corner and mode | >= 0 | +0.026 ns fast, +0.096 typical, +0.181 slow (closed) | run 12, `11f8d70` |
-| Port skew on `clk` | <= 0.5 ns | 0.247 ns at the slow corner (closed) | run 12, `11f8d70` |
-| Clock-pin slew, typical corner | <= 150 ps | 90.5 ps (closed; 419 ps in run 06) | run 12, `11f8d70` |
-| Slew and capacitance limits | none over | none over at any corner (closed; run 09: 3 capacitance pins) | run 12, `11f8d70` |
-| Flow against sign-off, 20 worst endpoints | within 5% of each path's delay | 0.00% on all 20 | run 12, `11f8d70` |
-| Timing models against the flat block, port paths | within 0.020 ns | at most 1.3 ps, both corners | run 12, `11f8d70` |
-| Four path groups, slow corner | setup and hold >= 0 | sram_to_unpermute +1.578, unpermute_to_port +0.872, fold +0.831, correlator +0.079 ns setup (closed) | run 12, `11f8d70` |
-| Static IR drop | < 3% per rail | 0.182% (2.19 mV), feed points at the assumed chip TopMetal2 crossings (closed) | run 12, `11f8d70` |
-| Power, bench workload, typical corner | at most 63.0 mW from release 1.1 | 1.0: 74.2 mW (clock 22.9, banks 21.4, registers 17.6, other logic 12.3); 1.1 so far: 54.9 mW (clock 6.5, banks 21.4, registers 16.5, other logic 10.5), not signed off | 1.0: run 12, `11f8d70`; 1.1: run 14, `e90d057` |
-| DRC (kit deck, main rules), LVS, antennas | clean | 0 DRC markers, LVS clean, antennas clean (closed) | run 12, `11f8d70` |
-| Global and detailed route | no overflow, no violations | 0 overflow; 0 violations, also after the repair round (closed) | run 12, `11f8d70` |
-| Bank clock lead over the mean register, slow corner | 1.2 ns planned | 1.457 ns (listed below) | run 12, `11f8d70` |
-| Sweep of 1,016 lags | <= 14,262 cycles | 8,212 cycles | run 12, `11f8d70` (bench `workload`) |
-| Fold rate | >= 998.4 MS/s | 998.43 MS/s | run 12, `11f8d70` (bench `workload`) |
-| Result latency | <= 5 cycles | 5 cycles, every state | bench, `d8f2862` |
-| Starting utilization (core less keep-out) | 46% | 46.0% | floorplan, `d8f2862` |
-| Utilization of the whole core, routed | (reported) | 47.9% | run 12, `11f8d70` |
-| Outline | 1.25:1 less a 22% x 28% north-east keep-out | 2101.92 x 1682.10 um, keep-out 462.72 x 472.50 um | RTL freeze, `d8f2862` |
-| Size | about 33,000 cells (limit 66,000) | 39,860 logic cells (LAG_ROWS = 2) | synthesis, `d8f2862` |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | run 12, `11f8d70` |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | run 12, `11f8d70` |
+| Main clock, slow corner, 5% OCV, 0.24 ns uncertainty | 7.011 ns, setup WNS >= 0 | +0.122 ns | +0.079 ns |
+| Setup, typical and fast corners; `shift` mode | >= 0 | +1.481 and +2.113 ns; `shift` +4.537 ns slow | +1.338 and +2.007 ns; `shift` +4.628 ns slow |
+| Hold, every corner and mode | >= 0 | +0.052 ns fast, +0.090 typical, +0.094 slow | +0.026 ns fast, +0.096 typical, +0.181 slow |
+| Port skew on `clk` | <= 0.5 ns | 0.291 ns at the slow corner | 0.247 ns |
+| Clock-pin slew, typical corner | <= 150 ps | 112.3 ps | 90.5 ps (419 ps in run 06) |
+| Slew and capacitance limits | none over | none over at any corner | none over (run 09: 3 capacitance pins) |
+| Flow against sign-off, 20 worst endpoints | within 5% of each path's delay | 0.00% on all 20 | 0.00% on all 20 |
+| Timing models against the flat block, port paths | within 0.020 ns | at most 1.3 ps, both corners | at most 1.3 ps, both corners |
+| Four path groups, slow corner, setup | >= 0 | sram_to_unpermute +1.662, unpermute_to_port +0.631, fold +0.201, correlator +0.122 ns | +1.578, +0.872, +0.831, +0.079 ns |
+| Static IR drop | < 3% per rail | 0.203% (2.44 mV), feed points at the assumed chip TopMetal2 crossings | 0.182% (2.19 mV) |
+| Power, bench workload, typical corner | at most 63.0 mW from release 1.1 | 58.2 mW (clock 9.7, banks 21.4, registers 16.6, other logic 10.5) | 74.2 mW (clock 22.9, banks 21.4, registers 17.6, other logic 12.3) |
+| DRC (kit deck, main rules), LVS, antennas | clean | 0 DRC markers, LVS clean, antennas clean | the same |
+| Global and detailed route | no overflow, no violations | 0 overflow; 0 violations after the two repair rounds | 0 overflow; 0 violations |
+| Bank clock lead over the mean register, slow corner | 1.2 ns planned | 1.677 ns (listed below) | 1.457 ns (listed below) |
+| Sweep of 1,016 lags | <= 14,262 cycles | 8,212 cycles | 8,212 cycles |
+| Fold rate | >= 998.4 MS/s | 998.43 MS/s | 998.43 MS/s |
+| Result latency | <= 5 cycles | 5 cycles, every state (bench, `d8f2862`; the locked bench passes on 1.1) | 5 cycles, every state |
+| Starting utilization (core less keep-out) | 46% | 46.1% in the frozen outline | 46.0% |
+| Utilization of the whole core, routed | (reported) | 46.3% | 47.9% |
+| Outline | 1.25:1 less a 22% x 28% north-east keep-out | 2101.92 x 1682.10 um, keep-out 462.72 x 472.50 um, as 1.0 | the same |
+| Size | about 33,000 cells (limit 66,000) | 40,393 logic cells | 39,860 logic cells (LAG_ROWS = 2) |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Coverage | 90% of lines and branches | 99.7% lines, 97.3% branches | 100% lines, 99.6% branches |
 
 ## Release 1.1
 
 Release 1.1 keeps release 1.0's function, clocks, modes, constraints, outline and pins, and saves power in
-the clock tree and in logic that moved without need. The candidate is commit `5dc62aa`. Its changes:
+the clock tree and in logic that moved without need. It is commit `7130ab1`; later commits add records and
+documents only. Its changes against 1.0:
 
 - The clock tree is built from `sg13g2_buf_8` with `sg13g2_buf_4` leaves of up to 16 sinks within 80 um and
-  no dummy loads, where 1.0 used `sg13g2_buf_16` at every level with leaves of 8. A step after the tree
-  brings the registers on port paths to within 0.25 ns of the mean register.
+  no dummy loads, where 1.0 used `sg13g2_buf_16` at every level with leaves of 8. After the tree, a step
+  stacks the tree builder's delay chains that cross the bank row on their drivers, and another brings the
+  registers on port paths to within 0.25 ns of the mean register. The tree took 9.7 mW in run 22 against
+  22.9 mW in 1.0.
 - The lag rows' gates stay closed on steps whose code element is zero, and the fold banks and the
   unpermute see the read-data registers only while those hold their own reader's word.
 - The flow keeps the frozen outline, repairs the routed database in up to six rounds with 0.05 ns of hold
@@ -84,17 +94,21 @@ the clock tree and in logic that moved without need. The candidate is commit `5d
   activity check (`make gate-activity`, also in CI) and the power of each phase of the workload
   (`make power-phases`).
 
-Where it stands, from the run records in `runs/`:
+Its runs, from the run records in `runs/`:
 
 | Run | Commit | Result |
 |---|---|---|
 | 14 | `e90d057` | `SIGNOFF FAIL`, 27 passed: setup -0.001 ns on one endpoint after three repair rounds, die area 3.5484e6 um2 against at most 3.5357e6; power 54.9 mW, port skew 0.499 ns against 0.5 |
 | 18 | `ca10a46` | stopped after the tree: port registers up to 0.475 ns from the mean on the placement's estimate |
-| 19 | `5dc62aa` | no verdict: after global routing its repair met setup (+0.071 ns) and was still working through 634 hold endpoints, down to -0.843 ns at the fast corner |
+| 19 | `5dc62aa` | no verdict: after global routing 634 hold endpoints, down to -0.843 ns at the fast corner, from a delay chain that crossed the bank row three times |
+| 20, 21 | `77c29f6`, `97ce2f4` | stopped in the tree stage: two first versions of the delay chain step moved no buffer |
+| 22 | `89d2b0b` | `SIGNOFF FAIL` on two stale pending rows only, every other check and every own check passing; 58.2 mW, setup +0.122 ns, hold +0.052 ns, port skew 0.291 ns |
+| 22, signed off again | `7130ab1` | `SIGNOFF PASS`, 29 passed, none open: sign-off run again on run 22's build |
+| 23 | `7130ab1` | `make signoff` in one command from a clean checkout, started at 10:07; no verdict yet |
 
-What is open for 1.1: a run of `5dc62aa` or its successor through sign-off, the cause of run 19's hold
-misses after global routing (the tree stage had read +0.042 ns; run 18 on the same placement had 526, and
-run 15 on eight threads with the solved die 125), and the release record. No view of 1.1 is delivered.
+The power table of run 22 is `runs/power_run22.txt` and its phases `runs/power_phases_1.1.txt`. The
+hand-off views of 1.1 are those that `make signoff` writes to `build/views` from `7130ab1`; their
+manifest names the run.
 
 ## Release 1.0
 
@@ -136,8 +150,9 @@ floorplan and scan check), and `signoff run --early` on the placed database. It 
 | `make own-checks` | scan shift simulation, clock report, pin order, routed path groups, correlation, timing models, floorplan and keep-out GDS checks, power table, clock gate activity, reset simulation |
 | `make power-table` | the workload's power by kind, unit and clock subtree from sign-off's per-instance power, with its test on bad inputs |
 | `make gate-activity` | each clock gate's open cycles against its registers' loads on the workload, and the four enable mutants failing it |
+| `make gate-placement` | where each clock gate stands against the registers it clocks, on the final database (a report) |
 | `make power-phases` | sign-off's power check on each phase of the workload (idle, fold, drain, sweep, read-back), after a sign-off run |
-| `make signoff` | the whole rebuild from synthesis to GDS and views, `signoff run signoff/nakara_cir.toml --record` and the own checks (2 hours 36 minutes on eight flow threads for release 1.0, run 12) |
+| `make signoff` | the whole rebuild from synthesis to GDS and views, `signoff run signoff/nakara_cir.toml --record` and the own checks (2 hours 36 minutes on eight flow threads for release 1.0, run 12; about 2 hours 25 minutes on twelve for run 22) |
 
 ## Layout of the repository
 
@@ -155,15 +170,21 @@ floorplan and scan check), and `signoff run --early` on the placed database. It 
 
 ## Open items
 
-Release 1.0 has no open sign-off item. For release 1.1, `signoff/pending` lists run 14's two misses with
-their causes, and the section Release 1.1 gives what is still to be run. What else stays:
+Neither release has an open sign-off item (`signoff/pending` is empty). What else stays:
 
-- The bank clock branch leads the mean register by 1.457 ns at the slow corner after routing in release
-  1.0 (runs 11 and 12) and by 1.380 ns in run 14, where 1.2 ns was planned. Hold at the banks and the read
-  path are met with it.
-- The registers on port paths lay 0.499 ns from their mean arrival in run 14, against sign-off's 0.5 ns.
-  The candidate's tree stage brings them within 0.25 ns on the placement's estimate, which routing has not
-  yet confirmed.
+- The bank clock branch leads the mean register by 1.677 ns at the slow corner after routing in release
+  1.1 (run 22), by 1.457 ns in release 1.0 (runs 11 and 12), where 1.2 ns was planned. Hold at the banks
+  and the read path are met with it.
+- The placement's estimate takes a clock net that crosses the bank row as a straight wire, while the
+  router goes round the banks. Release 1.1 stacks crossing delay chains on their drivers, but tree nets
+  that still cross (split nets, wire repeaters) are estimated short at the tree stage, and their error is
+  left to the repairs after global routing.
+- `make power-phases` fails on run 22's build: without the SRAMs the five phases' energy comes to
+  3,185.1 nJ against the whole run's 3,219.1 nJ, 1.06% apart against the check's 1% bound. The registers
+  account for it, 16.23 mW weighted over the phases against 16.62 mW over the whole run; they were 2%
+  short in release 1.0 too (run 12), where the check passed at 0.67%. The likely cause, not shown, is
+  that the registers' internal power in the Liberty is conditioned on pin states, whose probabilities
+  differ between a window and the whole run. The bound stays, and the phase figures carry that error.
 - Sign-off's mutant check still leaves the four clock-gate enable mutants as survivors, because the locked
   testbench may not look inside the block. The own clock gate activity check fails on each of them.
 - The SRAM figure rests on the macro's Liberty, whose read and write power is conditioned on two enables
@@ -171,14 +192,15 @@ their causes, and the section Release 1.1 gives what is still to be run. What el
   to 29 mW of SRAM power against the whole run's 21.4 mW, so the whole-run figure is lower than the banks'
   accesses would give.
 - Sizing every tree buffer down to its load took the clock network to 6.5 mW (run 14) but slowed the delay
-  buffers that balance the gated trees, and is not used in the candidate.
+  buffers that balance the gated trees and spread the port registers to 0.499 ns of the 0.5 ns limit, and
+  is not used in release 1.1.
 - The gate activity check simulates a Yosys-elaborated copy of the RTL, and holds the sample and result
   address ports at their last used values where the interface leaves them undefined, because the
   testbench drives random data there.
 - The read-data isolation took coverage from 100% of lines and 99.6% of branches to 99.7% and 97.3%
-  (run 14), above the specification's 90%.
+  (runs 14 and 22), above the specification's 90%.
 - The hand-off Liberty models written before commit `ed618be` have no wire delay.
 - The planned size was corrected from 33,000 to about 40,000 cells (run 01).
-- The repair on the routed database estimates its new cells before they are routed. In run 14 each round
-  read about +0.11 ns and routing took it to -0.393, -0.200 and -0.001 ns, so the candidate allows up to
-  six rounds. That is not a guarantee for another database.
+- The repair on the routed database estimates its new cells before they are routed. In run 22 its first
+  round read +0.122 ns and routing took it to -0.343 ns; the second read +0.118 ns and routed at
+  +0.122 ns. Up to six rounds are allowed, which is not a guarantee for another database.
