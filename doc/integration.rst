@@ -122,10 +122,10 @@ the SRAMs and 22.9 mW in the clock network. That power is an average over a work
 its time folding and 66% sweeping. The fold phase alone drew 113 mW and the sweep 89 mW (run 12, sign-off's
 power check on each phase's window), so size the supply for the fold rather than for the average.
 
-Release 1.1 takes 58.2 mW on the same workload (run 22), 9.7 mW of it in the clock network and 21.4 mW in
+Release 1.1 takes 58.2 mW on the same workload (run 24, its one-command release run; run 22 gave the same), 9.7 mW of it in the clock network and 21.4 mW in
 the SRAMs, with a static drop of 0.203% (2.44 mV). Its phases are given under Results. Its clock tree also
 moves the block's insertion delay: the mean register latency on ``clk`` is 3.555 ns at the slow corner and
-1.439 ns at the fast corner in run 22, against 2.810 and 1.248 ns in release 1.0, so chip-level clock
+1.439 ns at the fast corner in run 24, against 2.810 and 1.248 ns in release 1.0, so chip-level clock
 budgets made for the 1.0 views must be made again for 1.1.
 
 Pins
@@ -269,8 +269,10 @@ Results
 Release 1.1
 ~~~~~~~~~~~
 
-The figures of this subsection come from sign-off of run 22's build at commit ``7130ab1``, which passed with
-no open item, and from run 22's own checks (runs/22_delay_chains.rst). The scan chains are those of
+The figures of this subsection come from run 24, ``make signoff`` in one command from a clean checkout of
+commit ``7130ab1``, which ended with ``SIGNOFF PASS`` and no open item, and from its own checks
+(run record "Run 24: release 1.1 in one command"). Sign-off of run 22's build at the same commit gave the same
+figures (run record "Runs 20 to 22: delay chains kept off the bank row"). The scan chains are those of
 release 1.0, listed below. Timing is in ``func`` mode unless noted.
 
 .. list-table:: Release 1.1, timing by corner, in ns
@@ -296,7 +298,7 @@ corner, and the registers on port paths lie within 0.291 ns of it (sign-off's po
 the mean latency is 1.469 ns at the slow corner. The banks' early branch leads the mean register by
 1.677 ns at the slow corner and 0.676 ns at the fast corner (own clock report).
 
-``make model-check`` on run 22's views, with the plain constraints described under Timing models against
+``make model-check`` on run 24's views (run 22's gave the same), with the plain constraints described under Timing models against
 the block below; slack in ns, flat / model:
 
 .. list-table::
@@ -337,13 +339,16 @@ the block below; slack in ns, flat / model:
 
 The largest difference is 1.3 ps, on ``res_valid`` at the slow corner.
 
-Power by phase of the workload (``make power-phases`` on run 22's build, sign-off's power check on each
-phase's window, typical corner, runs/power_phases_1.1.txt), in mW: idle 5.8, fold 98.8, drain 13.7,
+Power by phase of the workload (``make power-phases`` on run 24's build, sign-off's power check on each
+phase's window, typical corner, runs/power_phases_1.1.txt; run 22's build gave the same), in mW: idle 5.8, fold 98.8, drain 13.7,
 sweep 69.4, read-back 39.5, against 8.7, 113.3, 18.4, 88.9 and 45.9 in release 1.0. Size the supply for
 the fold. The script's own check that the phases add up to the whole run failed on this build: without
 the SRAMs the phases come to 3,185.1 nJ against the whole run's 3,219.1 nJ, 1.06% apart against its 1%
-bound. The registers account for it (16.23 mW weighted over the phases against 16.62 mW for the whole
-run); in release 1.0 they were 2% short as well, which the larger clock share then hid.
+bound. The registers' internal energy accounts for it (16.23 mW weighted over the phases against 16.62 mW
+for the whole run), while every kind's switching energy adds up exactly: a register's internal power is
+conditioned on its pin states, whose probability over a window is not its share of the whole run's. In
+release 1.0 the registers were 2% short as well, which the larger clock share then hid. The phase
+figures carry an error of that order.
 
 Release 1.0
 ~~~~~~~~~~~

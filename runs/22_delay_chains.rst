@@ -192,5 +192,7 @@ Run 23
 ------
 
 Run 23 is ``make signoff`` in one command from a clean checkout of ``7130ab1`` on twelve threads, started
-at 10:07, to confirm the release by the one-command route. It had not finished when this record was
-written.
+at 10:07, to confirm the release by the one-command route. Its machine was shut down while it was in the
+repair on the routed database, after the tree, global and detailed routing had printed run 22's lines; it
+has no verdict and nothing of it was kept. Run 24 repeated it (run record "Run 24: release 1.1 in one
+command").

@@ -2,8 +2,9 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. ``signoff.csv`` holds the figures as
-``signoff run signoff/nakara_cir.toml --record`` wrote them on run 22's build at commit ``7130ab1``,
-release 1.1's sign-off. Release 1.0's were written on run 11's build at commit ``e575922`` and stand in
+``signoff run signoff/nakara_cir.toml --record`` wrote them in run 24, ``make signoff`` from a clean
+checkout of commit ``7130ab1``, release 1.1's sign-off; the sign-off of run 22's build at the same commit
+had written the same file byte for byte. Release 1.0's were written on run 11's build at commit ``e575922`` and stand in
 that commit's history; run 12's sign-off compared its figures with them and passed. Timing
 is at the slow corner in func mode with 5% OCV and 0.24 ns setup uncertainty. Placed figures use ideal
 clocks.
@@ -249,6 +250,24 @@ clocks.
    * - 22 delay chains stacked on their drivers, one command
      - ``89d2b0b``
      - ``make signoff`` from a clean checkout: every check passed but slack and goals, which failed on stale pending rows; sign-off run again on the same build at ``7130ab1``: SIGNOFF PASS, 29 passed
+     - +0.122 (sign-off)
+     - 0.000 (sign-off)
+     - +0.052 fast (sign-off)
+     - 0
+     - 0
+     - 829,241
+   * - 23 release 1.1 in one command
+     - ``7130ab1``
+     - ended in the routed repair by a shutdown of its machine; no verdict
+     - not kept
+     - not kept
+     - not kept
+     - not kept
+     - not run
+     - not kept
+   * - 24 release 1.1 in one command
+     - ``7130ab1``
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS, 28 passed (lock not applicable in the clone, ``signoff lock`` passed there after), every own check passed; the figures of run 22
      - +0.122 (sign-off)
      - 0.000 (sign-off)
      - +0.052 fast (sign-off)

@@ -62,6 +62,45 @@ try:
 except (OSError, KeyError, ValueError) as error:
     print(f"power_phases: no whole run to compare with ({error})")
     failed = True
+
+# Where a gap comes from: each kind's internal and switching energy over the phases against the whole
+# run, from the per-instance power of each run. A table only; its inputs must be there.
+sys.path.insert(0, "scripts")
+from power_table import kind_of, read_power
+
+whole_folder = whole_report.rsplit("/", 1)[0]
+try:
+    lengths = {}
+    for phase in phases:
+        with open(f"signoff/phases/{phase}.toml") as handle:
+            text = handle.read()
+        lengths[phase] = (float(re.search(r"to_ns\s*=\s*([\d.]+)", text).group(1))
+                          - float(re.search(r"from_ns\s*=\s*([\d.]+)", text).group(1)))
+    with open(whole_report) as handle:
+        run_ns = float(json.load(handle)["figures"]["workload_ns"])
+except (OSError, KeyError, AttributeError, ValueError) as error:
+    print(f"power_phases: no lengths for the energy table ({error})")
+    sys.exit(1)
+whole_power = read_power(f"{whole_folder}/power/instances.tsv")
+phase_power = {phase: read_power(f"{out}/{phase}/power/instances.tsv") for phase in phases}
+sums = {}
+for name, (cell, internal, switching, _leakage, _total) in whole_power.items():
+    entry = sums.setdefault(kind_of(cell), [0.0, 0.0, 0.0, 0.0])
+    entry[0] += internal * run_ns
+    entry[2] += switching * run_ns
+    for phase in phases:
+        if name not in phase_power[phase]:
+            print(f"power_phases: {name} has no power in the {phase} window")
+            sys.exit(1)
+        _cell, internal, switching, _leakage, _total = phase_power[phase][name]
+        entry[1] += internal * lengths[phase]
+        entry[3] += switching * lengths[phase]
+print(f"{'kind (cells)':14s} {'internal, whole':>16s} {'phases':>9s} {'gap':>7s} {'switching, whole':>17s} {'phases':>9s} {'gap':>7s}  (nJ)")
+for kind, (internal_whole, internal_phases, switching_whole, switching_phases) in sorted(sums.items()):
+    def gap(whole, parts):
+        return f"{100 * (parts - whole) / whole:+6.2f}%" if whole else "      -"
+    print(f"{kind:14s} {internal_whole / 1e3:16.1f} {internal_phases / 1e3:9.1f} {gap(internal_whole, internal_phases)} "
+          f"{switching_whole / 1e3:17.1f} {switching_phases / 1e3:9.1f} {gap(switching_whole, switching_phases)}")
 print("power_phases: FAIL" if failed else "power_phases: PASS")
 sys.exit(1 if failed else 0)
 EOF

@@ -33,5 +33,16 @@ if PHASES_TABLE_ONLY=1 bash scripts/power_phases.sh flow "$bad" "$whole" > "$bad
   echo "power_phases_test: FAIL, the halved sweep passed"
   exit 1
 fi
-grep 'more than 1%' "$bad/bad.log"
+grep 'more than 1%' "$bad/bad.log" || { cat "$bad/bad.log"; echo "power_phases_test: FAIL, the halved sweep failed for another reason"; exit 1; }
+
+# Fail when a window's per-instance power is missing
+echo "power_phases_test: the same with the drain's per-instance power removed"
+rm -rf "$bad" && mkdir -p "$bad" && cp -r "$good/." "$bad/"
+rm "$bad/drain/power/instances.tsv"
+if PHASES_TABLE_ONLY=1 bash scripts/power_phases.sh flow "$bad" "$whole" > "$bad/missing.log" 2>&1; then
+  cat "$bad/missing.log"
+  echo "power_phases_test: FAIL, the missing per-instance power passed"
+  exit 1
+fi
+grep 'cannot read' "$bad/missing.log" || { cat "$bad/missing.log"; echo "power_phases_test: FAIL, the missing power failed for another reason"; exit 1; }
 echo "power_phases_test: PASS"

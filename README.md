@@ -6,17 +6,17 @@ banks, tracks the carrier with a frequency loop, correlates the folded symbol wi
 lags and hands the results and their peak to the time-of-arrival engine. It is one flat block in IHP SG13G2
 at 142.6 MHz, about 40,000 cells plus eight two-port 256x32 SRAMs.
 
-![Routed layout, run 22](runs/22_final.png)
+![Routed layout, run 24](runs/24_final.png)
 
-Release 1.1 (commit `7130ab1`) is **signed off**. Its sign-off, on the build of run 22 (`make signoff`
-from a clean checkout of `89d2b0b`, twelve flow threads), ended with `SIGNOFF PASS` for `nakara_cir` in
-`func` and `shift` at every corner, 29 checks passed and none open, and every check of `make own-checks`
-passed. It takes 58.2 mW on the bench workload against the 63.0 mW goal, where release 1.0 took 74.2 mW,
-with the function, clocks, modes, constraints, outline and pins of 1.0. Run 22 itself ended `SIGNOFF
-FAIL` only because `signoff/pending` still listed two misses of an earlier run; `7130ab1` removes those
-rows and changes nothing that the flow reads, and sign-off was run again on run 22's build at that
-commit. The phase power check, which is not among the own checks, fails by 0.06 points (Open items). The
-section Release 1.1 gives the runs.
+Release 1.1 (commit `7130ab1`) is **signed off**. Run 24, `make signoff` in one command from a clean
+checkout of `7130ab1` (1 hour 56 minutes on twelve flow threads), rebuilt it from synthesis to GDS and
+views and ended with `SIGNOFF PASS` for `nakara_cir` in `func` and `shift` at every corner, 28 checks
+passed and none open, and every check of `make own-checks` passed. It takes 58.2 mW on the bench workload
+against the 63.0 mW goal, where release 1.0 took 74.2 mW, with the function, clocks, modes, constraints,
+outline and pins of 1.0. The run's `lock` check had no locked copy beside the clone and was not
+applicable; `signoff lock` passed there afterwards, and CI runs it. Run 22's build, signed off again at
+the same commit, gave the same figures to the last digit. The phase power check, which is not among the
+own checks, fails by 0.06 points (Open items). The section Release 1.1 gives the runs.
 
 Release 1.0 (commit `11f8d70`) stays signed off: `make signoff` in one command from a clean checkout of
 that commit (run 12, 2 hours 36 minutes on eight threads) rebuilds it from synthesis to GDS and views and
@@ -44,12 +44,13 @@ repairs and the tie cells are added.
 
 ## Targets and results
 
-Release 1.1's figures are from sign-off of run 22's build at `7130ab1` and from run 22's own checks;
+Release 1.1's figures are from run 24, its `make signoff` at `7130ab1`, and from that run's own checks
+(run 22's build, signed off again at `7130ab1`, gave the same figures);
 release 1.0's from run 12, its `make signoff` at `11f8d70` (run 11, built from `e6054e3` with the same
 design, constraints and flow files, gave the same figures). Bench figures come from sign-off's bench check
 on the `workload` run.
 
-| Target | Specification | Release 1.1, run 22 | Release 1.0, run 12 |
+| Target | Specification | Release 1.1, run 24 | Release 1.0, run 12 |
 |---|---|---|---|
 | Main clock, slow corner, 5% OCV, 0.24 ns uncertainty | 7.011 ns, setup WNS >= 0 | +0.122 ns | +0.079 ns |
 | Setup, typical and fast corners; `shift` mode | >= 0 | +1.481 and +2.113 ns; `shift` +4.537 ns slow | +1.338 and +2.007 ns; `shift` +4.628 ns slow |
@@ -61,7 +62,7 @@ on the `workload` run.
 | Timing models against the flat block, port paths | within 0.020 ns | at most 1.3 ps, both corners | at most 1.3 ps, both corners |
 | Four path groups, slow corner, setup | >= 0 | sram_to_unpermute +1.662, unpermute_to_port +0.631, fold +0.201, correlator +0.122 ns | +1.578, +0.872, +0.831, +0.079 ns |
 | Static IR drop | < 3% per rail | 0.203% (2.44 mV), feed points at the assumed chip TopMetal2 crossings | 0.182% (2.19 mV) |
-| Power, bench workload, typical corner | at most 63.0 mW from release 1.1 | 58.2 mW (clock 9.7, banks 21.4, registers 16.6, other logic 10.5) | 74.2 mW (clock 22.9, banks 21.4, registers 17.6, other logic 12.3) |
+| Power, bench workload, typical corner | at most 63.0 mW from release 1.1 | 58.2 mW, run 24 at `7130ab1` (clock 9.7, banks 21.4, registers 16.6, other logic 10.5) | 74.2 mW, run 12 at `11f8d70` (clock 22.9, banks 21.4, registers 17.6, other logic 12.3) |
 | DRC (kit deck, main rules), LVS, antennas | clean | 0 DRC markers, LVS clean, antennas clean | the same |
 | Global and detailed route | no overflow, no violations | 0 overflow; 0 violations after the two repair rounds | 0 overflow; 0 violations |
 | Bank clock lead over the mean register, slow corner | 1.2 ns planned | 1.677 ns (listed below) | 1.457 ns (listed below) |
@@ -84,7 +85,7 @@ documents only. Its changes against 1.0:
 - The clock tree is built from `sg13g2_buf_8` with `sg13g2_buf_4` leaves of up to 16 sinks within 80 um and
   no dummy loads, where 1.0 used `sg13g2_buf_16` at every level with leaves of 8. After the tree, a step
   stacks the tree builder's delay chains that cross the bank row on their drivers, and another brings the
-  registers on port paths to within 0.25 ns of the mean register. The tree took 9.7 mW in run 22 against
+  registers on port paths to within 0.25 ns of the mean register. The tree took 9.7 mW in runs 22 and 24 against
   22.9 mW in 1.0.
 - The lag rows' gates stay closed on steps whose code element is zero, and the fold banks and the
   unpermute see the read-data registers only while those hold their own reader's word.
@@ -104,11 +105,14 @@ Its runs, from the run records in `runs/`:
 | 20, 21 | `77c29f6`, `97ce2f4` | stopped in the tree stage: two first versions of the delay chain step moved no buffer |
 | 22 | `89d2b0b` | `SIGNOFF FAIL` on two stale pending rows only, every other check and every own check passing; 58.2 mW, setup +0.122 ns, hold +0.052 ns, port skew 0.291 ns |
 | 22, signed off again | `7130ab1` | `SIGNOFF PASS`, 29 passed, none open: sign-off run again on run 22's build |
-| 23 | `7130ab1` | `make signoff` in one command from a clean checkout, started at 10:07; no verdict yet |
+| 23 | `7130ab1` | no verdict: `make signoff` in one command from a clean checkout, ended by a shutdown of its machine during the routed repair |
+| 24 | `7130ab1` | `SIGNOFF PASS`, 28 passed, none open (`lock` not applicable in the clone; `signoff lock` passed there after): `make signoff` in one command from a clean checkout, every own check passing; the same figures as run 22 |
 
-The power table of run 22 is `runs/power_run22.txt` and its phases `runs/power_phases_1.1.txt`. The
-hand-off views of 1.1 are those that `make signoff` writes to `build/views` from `7130ab1`; their
-manifest names the run.
+The release run's record is "Run 24: release 1.1 in one command" in `runs/`, with its power table `runs/power_run24.txt`, its
+phases `runs/power_phases_1.1.txt`, its picture and its hand-off manifest `runs/manifest_1.1.txt`. The
+hand-off views of 1.1 are those that `make signoff` writes to `build/views` from `7130ab1`: GDS, LEF,
+netlist, slow and fast SPEF and Liberty, the `func` and `shift` SDC and the pin order, with a manifest
+that names the commit, the run and the final database relative to the checkout.
 
 ## Release 1.0
 
@@ -151,8 +155,8 @@ floorplan and scan check), and `signoff run --early` on the placed database. It 
 | `make power-table` | the workload's power by kind, unit and clock subtree from sign-off's per-instance power, with its test on bad inputs |
 | `make gate-activity` | each clock gate's open cycles against its registers' loads on the workload, and the four enable mutants failing it |
 | `make gate-placement` | where each clock gate stands against the registers it clocks, on the final database (a report) |
-| `make power-phases` | sign-off's power check on each phase of the workload (idle, fold, drain, sweep, read-back), after a sign-off run |
-| `make signoff` | the whole rebuild from synthesis to GDS and views, `signoff run signoff/nakara_cir.toml --record` and the own checks (2 hours 36 minutes on eight flow threads for release 1.0, run 12; about 2 hours 25 minutes on twelve for run 22) |
+| `make power-phases` | sign-off's power check on each phase of the workload (idle, fold, drain, sweep, read-back), after a sign-off run, with each kind's internal and switching energy over the phases against the whole run |
+| `make signoff` | the whole rebuild from synthesis to GDS and views, `signoff run signoff/nakara_cir.toml --record` and the own checks (2 hours 36 minutes on eight flow threads for release 1.0, run 12; about 2 hours 25 minutes on twelve for run 22, 1 hour 56 minutes for run 24) |
 
 ## Layout of the repository
 
@@ -173,18 +177,21 @@ floorplan and scan check), and `signoff run --early` on the placed database. It 
 Neither release has an open sign-off item (`signoff/pending` is empty). What else stays:
 
 - The bank clock branch leads the mean register by 1.677 ns at the slow corner after routing in release
-  1.1 (run 22), by 1.457 ns in release 1.0 (runs 11 and 12), where 1.2 ns was planned. Hold at the banks
+  1.1 (runs 22 and 24), by 1.457 ns in release 1.0 (runs 11 and 12), where 1.2 ns was planned. Hold at the banks
   and the read path are met with it.
 - The placement's estimate takes a clock net that crosses the bank row as a straight wire, while the
   router goes round the banks. Release 1.1 stacks crossing delay chains on their drivers, but tree nets
   that still cross (split nets, wire repeaters) are estimated short at the tree stage, and their error is
   left to the repairs after global routing.
-- `make power-phases` fails on run 22's build: without the SRAMs the five phases' energy comes to
-  3,185.1 nJ against the whole run's 3,219.1 nJ, 1.06% apart against the check's 1% bound. The registers
-  account for it, 16.23 mW weighted over the phases against 16.62 mW over the whole run; they were 2%
-  short in release 1.0 too (run 12), where the check passed at 0.67%. The likely cause, not shown, is
-  that the registers' internal power in the Liberty is conditioned on pin states, whose probabilities
-  differ between a window and the whole run. The bound stays, and the phase figures carry that error.
+- `make power-phases` fails on run 22's build and on run 24's: without the SRAMs the five phases' energy
+  comes to 3,185.1 nJ against the whole run's 3,219.1 nJ, 1.06% apart against the check's 1% bound. The
+  registers' internal energy accounts for it (34.3 nJ short over the phases); every kind's switching energy
+  adds up to the last digit (run record "Run 24: release 1.1 in one command", section Phases). Registers' internal power in the Liberty is conditioned
+  on their pin states, and a condition's probability over a window is not its share of the whole run's:
+  `scripts/window_power_probe.sh` shows a register 13.3% apart between a whole run and the mean of its
+  halves in OpenROAD's timer, and a buffer 0.00% apart. The bound stays and the check stays failing;
+  the phase figures carry that error. Release 1.0's registers were 2% short as well (run 12), where the
+  check passed at 0.67%.
 - Sign-off's mutant check still leaves the four clock-gate enable mutants as survivors, because the locked
   testbench may not look inside the block. The own clock gate activity check fails on each of them.
 - The SRAM figure rests on the macro's Liberty, whose read and write power is conditioned on two enables
@@ -201,6 +208,6 @@ Neither release has an open sign-off item (`signoff/pending` is empty). What els
   (runs 14 and 22), above the specification's 90%.
 - The hand-off Liberty models written before commit `ed618be` have no wire delay.
 - The planned size was corrected from 33,000 to about 40,000 cells (run 01).
-- The repair on the routed database estimates its new cells before they are routed. In run 22 its first
+- The repair on the routed database estimates its new cells before they are routed. In runs 22 and 24 its first
   round read +0.122 ns and routing took it to -0.343 ns; the second read +0.118 ns and routed at
   +0.122 ns. Up to six rounds are allowed, which is not a guarantee for another database.
