@@ -79,8 +79,9 @@ on the `workload` run.
 ## Release 1.1
 
 Release 1.1 keeps release 1.0's function, clocks, modes, constraints, outline and pins, and saves power in
-the clock tree and in logic that moved without need. It is commit `7130ab1`; later commits add records and
-documents only. Its changes against 1.0:
+the clock tree and in logic that moved without need. It is commit `7130ab1`; later commits add records, documents
+and report scripts that neither the flow nor `make signoff` runs (`make gate-placement`, the energy table
+of `make power-phases`, `scripts/window_power_probe.sh`). Its changes against 1.0:
 
 - The clock tree is built from `sg13g2_buf_8` with `sg13g2_buf_4` leaves of up to 16 sinks within 80 um and
   no dummy loads, where 1.0 used `sg13g2_buf_16` at every level with leaves of 8. After the tree, a step
