@@ -199,6 +199,12 @@ Neither release has an open sign-off item (`signoff/pending` is empty). What els
   that the power tool takes as independent. Weighted by their length, the phases of run 12's workload sum
   to 29 mW of SRAM power against the whole run's 21.4 mW, so the whole-run figure is lower than the banks'
   accesses would give.
+- The flow does not move clock gates to their registers; the placer puts them. On the final database of
+  runs 22 and 24 (`make gate-placement`, `runs/gates_run22.txt`), 32 of the 39 gates lie within 75 um of
+  the center of their registers; the fold path's main gate is 274 um from the center of its 884 registers,
+  bank 0's read gate 226 um, the configuration, ring and correlator write gates 165 to 185 um, and bank 6's
+  read gate 113 um. Every gated register hangs below its own gate, so a closed gate still stops its whole
+  subtree; the distance costs the tree wire between the gate and its registers.
 - Sizing every tree buffer down to its load took the clock network to 6.5 mW (run 14) but slowed the delay
   buffers that balance the gated trees and spread the port registers to 0.499 ns of the 0.5 ns limit, and
   is not used in release 1.1.
