@@ -6,7 +6,7 @@ Run 24 is ``make signoff`` in one command from a clean clone of the repository c
 started at 11:38 and ended at 13:34 (1 hour 56 minutes): synthesis to detailed route, two repair rounds on
 the routed database, fill, final database and GDS, the views,
 ``signoff run signoff/nakara_cir.toml --record`` and the own checks. It is release 1.1's verdict from one
-command. Run 23, the same command started at 10:07 on the day before, was ended without a verdict when its
+command. Run 23, the same command started at 10:07 that morning, was ended without a verdict when its
 machine was shut down during the routed repair; nothing of it was kept.
 
 Sign-off
