@@ -6,6 +6,7 @@ CONFIG = signoff/nakara_cir.toml
 
 include flow/flow.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 .PHONY: all model cases bench mutants coverage early reset-xcheck ci signoff clean
 
@@ -37,8 +38,10 @@ early: flow-place
 reset-xcheck:
 	bash tests/reset_xcheck.sh
 
-# Whole rebuild to GDS, sign-off and the own checks
-signoff: signoff-full
+# Both levels from a clean checkout: release 1.1 to its views, the ECO on 1.1's final
+# database to its views, then each level's sign-off and own checks
+signoff:
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" bash scripts/signoff_levels.sh
 
 # Everything that CI runs
 ci:

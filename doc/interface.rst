@@ -4,8 +4,9 @@ Nakara-CIR interface
 You feed Nakara-CIR samples on the west edge, mark the frame with the delimiter strobes on the south edge and
 read the results on the lower east edge. The configuration arrives through a register ring on its own
 25 MHz clock. Everything except the ring and the test pins runs on ``clk``. The function behind these ports
-is described in the specification. Release 1.1 changes no port, budget or behaviour at the ports of
-release 1.0, and keeps its outline and pin order. Its power savings are inside the block.
+is described in the specification. Release 1.2 changes one thing at the ports, bit 164 of the status
+word, which now tells you whether the frame's results were clamped. Every port, pin, budget, ring bit and
+other status field is as in release 1.1, where bit 164 always read 0.
 
 Ports
 -----
@@ -317,6 +318,11 @@ Bits that are not listed read 0.
      - ``res_done``
      - 0
      - 0
+   * - [164]
+     - 1
+     - results saturated
+     - 0
+     - 0
 
 The fields change as follows between those points:
 
@@ -331,6 +337,12 @@ The fields change as follows between those points:
   until the next accepted start or ``rst_n``. Read it before you start the next frame.
 - Load refused follows the ring's flag, which is set by a refused load, cleared by an accepted load and
   cleared by ``ring_rst_n``.
+- Results saturated tells you whether the result shift and 16-bit saturation (sat16 in the specification)
+  clamped R\ :sub:`I` or R\ :sub:`Q` of at least one lag that the frame's sweep wrote. It reads 0 until the edge at which
+  ``res_done`` rises, shows the frame's value from that edge, and holds until the next accepted start or
+  ``rst_n``. A result of exactly 32,767 or -32,768 that needed no clamp does not set it, and an
+  ``sfd_sync`` ignored in the sweep changes nothing. ``ring_rst_n`` alone keeps it, as it keeps the
+  results.
 
 Register ring
 -------------

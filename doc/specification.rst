@@ -46,6 +46,8 @@ Data flow
    * - ``cir_correlator``, ``cir_lag_row`` (xG)
      - Rotating code register, G rows of eight lag accumulators, rounding shift, saturation and write-back
        permute.
+   * - ``cir_saturation_flag``, ``cir_clamp_detect`` (x16)
+     - Results-saturated flag of the status word, with one clamp detect for each sum of the written lag word.
    * - ``cir_peak``
      - Running maximum of the result magnitude, and the I and Q of the peak from a read-back of its word.
    * - ``cir_result_port``
@@ -234,6 +236,40 @@ is high, a sweep takes 126 ceil(127 / G) + 148 cycles. The bound is 140 ceil(127
 
 Every value is inside the firmware's 100 us, which is the specification's limit of 14,262 cycles.
 
+Results-saturated flag
+~~~~~~~~~~~~~~~~~~~~~~
+
+Bit 164 of the status word tells you whether the frame's results were clamped. What it shows at the port is
+specified in the interface specification, section Status word. The correlator derives it from the
+write-out, which holds the sums C + h of one lag word in its select stage together with its own copy of the
+result shift sh. sat16 clamps a sum exactly when bits [22:15 + sh] of the sum are not all equal.
+
+One ``cir_clamp_detect`` for each of the sixteen sums of the selected word reads bits [22:15]. It drops the
+bits below 15 + sh and reports a clamp when any bit left differs from bit 22, the sign. ``cir_saturation_flag``
+ORs the sixteen detects into one register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Clock
+     - Set
+     - Cleared
+     - Reset
+   * - ``u_correlator.u_saturation.saturated`` (``results_saturated``)
+     - ``clk``, ungated
+     - at an edge with ``select_write`` high and a clamp in any detect
+     - by ``frame_start``
+     - 0 at ``rst_n``
+
+``select_write`` is high only for rows that write a lag word, so the row of the last pass whose word would
+exceed 126 is left out. The last write of a sweep comes before the peak read-back, so the register holds
+its final value by the edge at which ``res_done`` rises. ``nakara_cir`` sets bit 164 to ``res_done`` AND
+``results_saturated``, which hides the register during the sweep and in the cycle before the clear.
+
+Both modules carry ``keep_hierarchy``. Flattened, synthesis would share the detects with the saturation,
+whose cells the ECO leaves as release 1.1 placed them, so the flag keeps cells of its own.
+
 Peak
 ~~~~
 
@@ -293,10 +329,12 @@ so they show the change from edge E + 1.
 
 The fold and loop have settled seven cycles after the last fold write, by which time the frequency update
 of the last symbol is also done. A restart takes precedence over every other event at the same edge.
-``sfd_found`` is recorded only in accumulate, drain and wait, and an accepted start clears the record. The
-configuration can be invalid only in idle, because only ``rst_n`` clears it and ``rst_n`` also returns the
-state to idle. The outcome of every strobe in every state, as you see it at the ports, is tabled in the
-interface specification.
+``sfd_found`` is recorded only in accumulate, drain and wait, and an accepted start clears the record.
+``frame_start`` is high in the cycle after an accepted start. It opens the gate of the frame copy and clears
+the results-saturated flag at edge E + 1, one edge after ``res_done`` has fallen. The configuration can be
+invalid only in idle, because only ``rst_n`` clears it and ``rst_n`` also returns the state to idle. The
+outcome of every strobe in every state, as you see it at the ports, is tabled in the interface
+specification.
 
 Register ring and handshake
 ---------------------------
@@ -438,6 +476,9 @@ gates, 39 at G = 2:
 
 The flow keeps every gate, and the final netlist of run 09 holds the same 39.
 
+The results-saturated flag has no gate of its own. Its register sits on the ungated ``clk`` beside the
+write-out, because it changes at a start as well as in the write-out, so the count of gates stays 37 + G.
+
 SRAM use
 --------
 
@@ -527,8 +568,10 @@ A read passes five registers, planned along the data flow:
      - east edge
 
 No region holds these registers, and in run 09 the placer put some of them a few hundred microns from the
-planned place, with the read path still meeting setup. The latency is the same in every state. What a read
-returns in each state is specified in the interface specification.
+planned place, with the read path still meeting setup. The status word that ``nakara_cir`` assembles enters
+the output register at edge 5 in place of the unpermuted word, bit 164 included, so the flag adds no stage.
+The latency is the same in every state. What a read returns in each state is specified in the interface
+specification.
 
 Floorplan
 ---------
@@ -799,8 +842,9 @@ The NumPy reference model (``model/nakara_model.py``) comes before the RTL and i
 knows beats, never cycles, and its self-test checks it against small independent computations.
 
 The self-checking testbench is written from this specification and the interface specification, not from
-the RTL. It checks every result and status word against the model. It has eight runs, which
+the RTL. It checks every result and status word against the model. It has twelve runs, which
 together take under 40 seconds, and it holds one instance of the design at the chosen ``LAG_ROWS``.
+Release 1.1's testbench had the first eight, and release 1.2 adds the four ``flag_`` runs.
 
 .. list-table::
    :header-rows: 1
@@ -829,9 +873,43 @@ together take under 40 seconds, and it holds one instance of the design at the c
    * - ``clk_reset``
      - ``rst_n`` alone in mid-frame, reads on the edges around its end, ``sfd_sync`` on every cycle until the
        configuration returns, a load during the refetch, and a frame without a new load.
+   * - ``flag_clamp``
+     - A frame in which only R\ :sub:`Q` of the lags 8q + 7 clamps at a result shift of 0, by less than
+       twice full scale, and the same frame at a shift of 1 without a clamp. A third frame clamps only
+       R\ :sub:`I` of lag 80, so that no later write of its sweep clamps. ``sfd_sync`` is ignored in the
+       sweeps, once on the edge at which the sweep ends.
+   * - ``flag_full_scale``
+     - Largest results of exactly 32,767 and -32,768 without a clamp at a shift of 2, the same frame clamped
+       at a shift of 1, and exactly full scale again.
+   * - ``flag_resets``
+     - ``rst_n`` alone in the sweep after clamped writes and in done, ``ring_rst_n`` alone in the sweep and
+       in done, each with a status read on the first edge after the reset, then a frame without a clamp.
+   * - ``flag_long``
+     - A 512-symbol frame whose lag sums reach 2\ :sup:`21` or more, negative in I of lane 2 and positive in
+       Q of lane 5, so that at a result shift of 6 only bit 21 shows their clamps, and the same frame at a
+       shift of 7 without a clamp. Since a tap gains at most 32 in a symbol at angle 0, and 127 x 512 x 32
+       is less than 2\ :sup:`21`, the loop turns freely and each sample of the two lanes is picked for the
+       angle that rotates it. The run simulates about 1 ms, the longest of all.
 
-Every run except ``workload`` also issues a random read in about half of all cycles, so reads are checked in
-every state and at address 127.
+Every run except ``workload`` and the ``flag_`` runs also issues a random read in about half of all cycles,
+so reads are checked in every state and at address 127. The ``flag_`` runs read the status word in every
+cycle, which compares bit 164 with the model on every edge of every state.
+
+The case generator checks the model's flag against the results before sat16. It also stops when a ``flag_``
+frame loses what it is there for, such as the one clamped lane or lag, the exact full scale, or the sums of
+``flag_long`` whose bits 22 and 21 differ.
+
+A mutant check builds the testbench on fifteen altered copies of the flag's RTL and runs ``flag_clamp``,
+``flag_full_scale``, ``flag_resets``, ``saturation`` and ``flag_long`` on each. The alterations are the
+clamp bit off by one, the shift ignored, the shift taken one less, the sign ignored in the detect, the two
+arms of the detect's sign test swapped, bit 21 never tested, the top bits taken one place low, the clear
+removed, I of lane 0 or Q of lane 7 left out of the OR, the write qualifier ignored, a flag that is not
+sticky, bit 164 not masked by ``res_done``, ``select_active`` in place of ``select_write``, and a reset
+value of 1.
+Every one must fail a run except the last two, which no port can show. A reset value of 1 is cleared at the
+start that every sweep needs and hidden by ``res_done`` until that sweep ends. The row of the last pass that
+writes nothing holds lag word 0 again, so counting it adds no clamp that word 0 has not shown. The check
+fails when any other alteration survives or cannot be built.
 
 The workload counts ``sweep_cycles`` from the edge that samples ``sfd_found``, driven 64 cycles after the beat
 that completes the last symbol, to the first edge at which ``res_done`` is high. ``fold_msps`` is 8 B / (C T),

@@ -22,15 +22,16 @@ SPEF_ENV = SLOW_SPEF=$(VIEWS)/nakara_cir_slow.spef FAST_SPEF=$(VIEWS)/nakara_cir
 .PHONY: views own-checks signoff-full scan-shift clock-report pin-order final-report correlate model-check keepout-gds \
   power-table gate-activity power-phases gate-placement
 
-# Name of the run that the views belong to, for the manifest
+# Name of the run that the views belong to, and the command that wrote them, for the manifest
 VIEWS_RUN ?= unnamed
+VIEWS_COMMAND = make views
 
 views: $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(VIEWS)/MANIFEST
 
 # List each view with its checksum, the step that wrote it, the commit and the run
 $(VIEWS)/MANIFEST: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	cd $(VIEWS) && { \
-	  echo "# Hand-off views of nakara_cir, written by make views (flow/handoff.mk)"; \
+	  echo "# Hand-off views of nakara_cir, written by $(VIEWS_COMMAND) (flow/handoff.mk)"; \
 	  echo "# commit $$(git -C $(FLOW_PROJECT) rev-parse --short HEAD)$$(git -C $(FLOW_PROJECT) diff --quiet HEAD || echo ' with uncommitted changes'), run $(VIEWS_RUN)"; \
 	  echo "# final database $(patsubst $(FLOW_PROJECT)/%,%,$(FINAL_ODB)), relative to the checkout"; \
 	  for file in $(VIEW_FILES); do \

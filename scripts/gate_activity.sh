@@ -7,6 +7,8 @@ cd "$root"
 
 out=${1:-${GATE_ACTIVITY_OUT:-build/gate_activity}}
 rtl=${GATE_ACTIVITY_RTL:-rtl}
+design=${GATE_ACTIVITY_DESIGN:-design.json}
+bench=${GATE_ACTIVITY_BENCH:-tb/nakara_cir_tb.sv}
 
 fail() {
   echo "gate_activity: $1"
@@ -26,10 +28,10 @@ macro=RM_IHPSG13_2P_256x32_c2_bm_bist
 libraries="$sram/lib/${macro}_typ_1p20V_25C.lib $cells/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 models="$sram/verilog/$macro.v $sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
         $cells/verilog/sg13g2_stdcell.v $cells/verilog/sg13g2_udp.v"
-sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open("design.json"))["files"]))') \
-  || fail "cannot read the file list of design.json"
-sources=$(for file in $sources; do echo -n "$rtl/${file#rtl/} "; done)
-for file in $libraries $models $sources tb/nakara_cir_tb.sv tests/gate_activity_monitor.sv scripts/gate_activity.py; do
+sources=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") \
+  || fail "cannot read the file list of $design"
+sources=$(for file in $sources; do echo -n "$rtl/${file##*/} "; done)
+for file in $libraries $models $sources $bench tests/gate_activity_monitor.sv scripts/gate_activity.py; do
   [ -f "$file" ] || fail "missing $file"
 done
 mkdir -p "$out" || fail "cannot create $out"
@@ -51,14 +53,14 @@ python3 scripts/gate_activity.py instrument "$out/elaborated.json" "$out/instrum
 yosys -q -l "$out/write.log" -p "read_json $out/instrumented.json; write_verilog -noattr $out/netlist.v" \
   > /dev/null 2>&1 || fail "writing the netlist failed, see $out/write.log"
 
-# Compile the locked bench around the netlist copy
+# Compile the bench around the netlist copy
 # The C++ is built without optimization: that halves the build, and the run still takes seconds.
-echo "gate_activity: compiling the bench with Verilator"
+echo "gate_activity: compiling $bench with Verilator"
 rm -rf "$out/obj"
 verilator --binary --timing -j "${GATE_ACTIVITY_JOBS:-0}" -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
   -Wno-SPECIFYIGN --timescale 1ns/1ps -DFUNCTIONAL --top-module nakara_cir_tb -Mdir "$out/obj" -o nakara_cir_tb \
   -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
-  "$out/netlist.v" "$rtl/cir_clock_gate.sv" tests/gate_activity_monitor.sv tb/nakara_cir_tb.sv $models \
+  "$out/netlist.v" "$rtl/cir_clock_gate.sv" tests/gate_activity_monitor.sv "$bench" $models \
   > "$out/compile.log" 2>&1 || fail "verilator failed, see $out/compile.log"
 
 # Run the workload and count

@@ -7,6 +7,7 @@ cd "$root"
 
 out=${1:-${GATE_ACTIVITY_TEST_OUT:-build/gate_activity_test}}
 jobs=${GATE_ACTIVITY_JOBS:-3}
+source=${GATE_ACTIVITY_RTL:-rtl}
 mutants="read_pending pipeline_busy stage_valid symbol_ready"
 started=$SECONDS
 
@@ -40,20 +41,20 @@ rm -rf "$out"
 mkdir -p "$out" || exit 1
 for mutant in $mutants; do
   mkdir -p "$out/$mutant"
-  cp -r rtl "$out/$mutant/rtl"
+  cp -r "$source" "$out/$mutant/rtl" || exit 1
   file=$(mutant_file "$mutant")
   sed -i "$(mutant_edit "$mutant")" "$out/$mutant/rtl/$file"
-  if cmp -s "rtl/$file" "$out/$mutant/rtl/$file"; then
-    echo "gate_activity_test: the $mutant mutant changed nothing in rtl/$file"
+  if cmp -s "$source/$file" "$out/$mutant/rtl/$file"; then
+    echo "gate_activity_test: the $mutant mutant changed nothing in $source/$file"
     exit 1
   fi
-  echo "gate_activity_test: $mutant mutant in rtl/$file:"
-  diff "rtl/$file" "$out/$mutant/rtl/$file" | sed -n 's/^> */    /p'
+  echo "gate_activity_test: $mutant mutant in $source/$file:"
+  diff "$source/$file" "$out/$mutant/rtl/$file" | sed -n 's/^> */    /p'
 done
 
 # Run the check on the RTL and on every mutant at once
-echo "gate_activity_test: running the check on the RTL and the $(echo $mutants | wc -w) mutants"
-( GATE_ACTIVITY_JOBS=$jobs bash scripts/gate_activity.sh "$out/rtl_check" > "$out/rtl_check.log" 2>&1
+echo "gate_activity_test: running the check on $source and the $(echo $mutants | wc -w) mutants"
+( GATE_ACTIVITY_JOBS=$jobs GATE_ACTIVITY_RTL="$source" bash scripts/gate_activity.sh "$out/rtl_check" > "$out/rtl_check.log" 2>&1
   echo $? > "$out/rtl_check.rc" ) &
 for mutant in $mutants; do
   ( GATE_ACTIVITY_JOBS=$jobs GATE_ACTIVITY_RTL="$out/$mutant/rtl" \

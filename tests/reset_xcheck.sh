@@ -23,16 +23,17 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 models="$sram/RM_IHPSG13_2P_256x32_c2_bm_bist.v $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
         $cells/sg13g2_stdcell.v $cells/sg13g2_udp.v"
-for file in rtl/cir_pkg.sv rtl/nakara_cir.sv tests/reset_xcheck_tb.sv $models; do
+rtl=${RESET_XCHECK_RTL:-rtl}
+for file in "$rtl/cir_pkg.sv" "$rtl/nakara_cir.sv" tests/reset_xcheck_tb.sv $models; do
   [ -f "$file" ] || fail "missing $file"
 done
 
 # Compile the RTL, package first; extra arguments go to iverilog
-out=build/reset_xcheck
+out=${RESET_XCHECK_OUT:-build/reset_xcheck}
 mkdir -p "$out"
-sources="rtl/cir_pkg.sv $(ls rtl/*.sv | grep -v '^rtl/cir_pkg.sv$')"
-echo "reset_xcheck: compiling $(echo $sources | wc -w) RTL files"
-iverilog -g2012 -DFUNCTIONAL -Irtl -s reset_xcheck_tb -o "$out/reset_xcheck.vvp" "$@" \
+sources="$rtl/cir_pkg.sv $(ls "$rtl"/*.sv | grep -v "^$rtl/cir_pkg.sv\$")"
+echo "reset_xcheck: compiling $(echo $sources | wc -w) RTL files from $rtl"
+iverilog -g2012 -DFUNCTIONAL -I"$rtl" -s reset_xcheck_tb -o "$out/reset_xcheck.vvp" "$@" \
   $sources tests/reset_xcheck_tb.sv $models > "$out/compile.log" 2>&1
 status=$?
 grep -i "error" "$out/compile.log" | grep -v "System task" | head -20

@@ -1,0 +1,14 @@
+diff -ruN a/rtl/cir_saturation_flag.sv b/rtl/cir_saturation_flag.sv
+--- a/rtl/cir_saturation_flag.sv
++++ b/rtl/cir_saturation_flag.sv
+@@ -51,8 +51,8 @@
+       saturated <= 1'b0;
+     end else if (clear) begin
+       saturated <= 1'b0;
+-    end else if (write && (clamped != 16'd0)) begin
+-      saturated <= 1'b1;
++    end else if (write) begin
++      saturated <= (clamped != 16'd0);
+     end
+   end
+ 
