@@ -170,3 +170,58 @@ of the specification. Later work that changes the architecture gets the same rev
      - serious
      - Sticky load-refused flag in the status word. The firmware loads again when it is set.
      - ``ring``, ``clk_reset``
+
+Results-saturated flag
+----------------------
+
+The plan for release 1.2, which adds the results-saturated status bit as a functional ECO on release 1.1's
+routed database, was reviewed by working cases through it. Five findings held, and the specification,
+the ECO stage and its sign-off configuration contain their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - Sixteen clamp detects of eight bits each, masked by the 3-bit shift, cost about ten cells each, so
+       the ECO adds several hundred cells, not 40 to 80, and a ``cells_added`` goal set from the first
+       estimate would fail.
+     - serious
+     - The estimate is the patched copy's synthesis against release 1.1's, and the goal is twice that
+       estimate.
+     - Sign-off's ``cells_added`` goal of ``nakara_cir_eco``
+   * - E2
+     - The cone reads ``select_sum_i`` and ``select_sum_q`` bits 15 to 22 and ``select_shift``, which start
+       the correlator group's worst paths. About 224 new pins there, and a repair that resizes release 1.1
+       cells, would break setup or move release 1.1 cells.
+     - serious
+     - Each tapped net gains one pin, a new buffer beside its register. Release 1.1's cells keep their
+       sizes and places, and the repairs work on new nets only.
+     - Sign-off's ``frozen`` placement and ``cells_moved`` goal; correlator group at the slow corner
+   * - E3
+     - Copying the whole fan-in cone of the register that drives status bit 164 duplicates an unpermute bit
+       across the macro rows and leaves its release 1.1 driver dead.
+     - serious
+     - The release 1.1 driver stays, and one new gate ORs in the status term, which equals the patched
+       multiplexer because the bit is 0 in release 1.1.
+     - Sign-off's equivalence check of ``nakara_cir_eco``; unpermute-to-port group
+   * - E4
+     - The scan shift simulation compares each chain with the flow's chain report, so the chain with the
+       new flop fails it.
+     - minor
+     - The ECO stage writes its own chain report, and the ECO level's own checks run on its netlist and
+       that report.
+     - Scan shift simulation of the ECO netlist, every chain
+   * - E5
+     - The model knows beats, not cycles, so it cannot give the edge at which the flag rises in mid-sweep,
+       and idle rows of the last pass repeat written words, so no idle-row case can be built.
+     - minor
+     - The bit reads 0 until ``res_done`` rises, like the peak's fields, and the model computes it from the
+       results. The idle-row case is dropped, and the mutant that qualifies the flag with
+       ``select_active`` is listed as not catchable.
+     - ``flag_clamp``, ``flag_full_scale``, ``flag_resets``, ``flag_long``; the flag mutant test

@@ -877,13 +877,19 @@ Release 1.1's testbench had the first eight, and release 1.2 adds the four ``fla
      - A frame in which only R\ :sub:`Q` of the lags 8q + 7 clamps at a result shift of 0, by less than
        twice full scale, and the same frame at a shift of 1 without a clamp. A third frame clamps only
        R\ :sub:`I` of lag 80, so that no later write of its sweep clamps. ``sfd_sync`` is ignored in the
-       sweeps, once on the edge at which the sweep ends.
+       sweeps, once on the edge at which the sweep ends. The first two frames are the one-sum pair of
+       Q of lane 7, and pairs for I and Q of lanes 0 and 1 and I of lane 2 follow. A last frame of 150
+       symbols puts the lag sums of lane 0 between -2\ :sup:`20` and -2\ :sup:`19` at a shift of 5, where
+       nothing clamps.
    * - ``flag_full_scale``
      - Largest results of exactly 32,767 and -32,768 without a clamp at a shift of 2, the same frame clamped
-       at a shift of 1, and exactly full scale again.
+       at a shift of 1, and exactly full scale again, then one-sum pairs for Q of lane 2 and I and Q of
+       lanes 3 and 4, and the full-scale frame at a shift of 3, where the sums of lane 0 reach
+       2\ :sup:`17` without a clamp.
    * - ``flag_resets``
      - ``rst_n`` alone in the sweep after clamped writes and in done, ``ring_rst_n`` alone in the sweep and
-       in done, each with a status read on the first edge after the reset, then a frame without a clamp.
+       in done, each with a status read on the first edge after the reset, then a frame without a clamp,
+       then one-sum pairs for I and Q of lanes 5 and 6 and I of lane 7.
    * - ``flag_long``
      - A 512-symbol frame whose lag sums reach 2\ :sup:`21` or more, negative in I of lane 2 and positive in
        Q of lane 5, so that at a result shift of 6 only bit 21 shows their clamps, and the same frame at a
@@ -895,17 +901,34 @@ Every run except ``workload`` and the ``flag_`` runs also issues a random read i
 so reads are checked in every state and at address 127. The ``flag_`` runs read the status word in every
 cycle, which compares bit 164 with the model on every edge of every state.
 
+Each of the sixteen clamp detects needs a frame in which it alone fires, since the OR of the detects hides a
+detect that never fires whenever another sum clamps with it. A one-sum pair is two 16-symbol frames on the
+same beats. At a result shift of 0 only one sum of the selected word clamps, in the lags of its lane and by
+less than twice full scale, so the flag must be set. At a shift of 1 that sum still lies between
+2\ :sup:`15` and 2\ :sup:`16` in magnitude and nothing clamps, so the flag must stay clear. A detect stuck
+at 0 fails the first frame, and a detect whose mask belongs to the shift below fails the second. The
+sixteen pairs cover every sum once, but they test a mask error that reaches one detect only at shifts 0 and 1.
+
+The detects share one mask. A mask bit set one shift too early fails at shifts 1, 2, 3, 5 and 7, where some
+frame has a sum just below its limit without a clamp, and not at shifts 4 and 6. A mask bit cleared one shift
+too early fails at shifts 0, 1 and 6 only, since no frame clamps by bit 17, 18, 19 or 20 alone.
+
 The case generator checks the model's flag against the results before sat16. It also stops when a ``flag_``
 frame loses what it is there for, such as the one clamped lane or lag, the exact full scale, or the sums of
-``flag_long`` whose bits 22 and 21 differ.
+``flag_long`` whose bits 22 and 21 differ. For a one-sum pair it applies the detects' rule to the 23-bit sums
+of the model's fold: in both frames bits [22:15] differ only in the pair's sum and bits [22:16] differ in
+none. It also stops when the pairs do not cover each of the sixteen sums once, and when the last frames of
+``flag_clamp`` and ``flag_full_scale`` clamp, or have no sum whose bit 14 + shift differs from its sign.
 
-A mutant check builds the testbench on fifteen altered copies of the flag's RTL and runs ``flag_clamp``,
+A mutant check builds the testbench on twenty-one altered copies of the flag's RTL and runs ``flag_clamp``,
 ``flag_full_scale``, ``flag_resets``, ``saturation`` and ``flag_long`` on each. The alterations are the
 clamp bit off by one, the shift ignored, the shift taken one less, the sign ignored in the detect, the two
 arms of the detect's sign test swapped, bit 21 never tested, the top bits taken one place low, the clear
-removed, I of lane 0 or Q of lane 7 left out of the OR, the write qualifier ignored, a flag that is not
-sticky, bit 164 not masked by ``res_done``, ``select_active`` in place of ``select_write``, and a reset
-value of 1.
+removed, I of lane 0 or Q of lane 7 left out of the OR, the detect of I of lane 2 or of Q of lane 5 stuck
+at 0, the mask of the detect of I of lane 0 taken with bit 0 of the shift at 0, the mask of the detect of
+Q of lane 6 taken for the next shift up, mask bit 2 or mask bit 4 of all detects taken with bit 0 of the
+shift at 0, the write qualifier ignored, a flag that is not sticky, bit 164 not masked by ``res_done``,
+``select_active`` in place of ``select_write``, and a reset value of 1.
 Every one must fail a run except the last two, which no port can show. A reset value of 1 is cleared at the
 start that every sweep needs and hidden by ``res_done`` until that sweep ends. The row of the last pass that
 writes nothing holds lag word 0 again, so counting it adds no clamp that word 0 has not shown. The check

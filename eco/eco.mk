@@ -99,7 +99,11 @@ eco-route: $(ECO_CELLS) $(FLOW_ENV)
 	CIR_FLOW_DIR=$(FLOW_PROJECT)/flow CIR_ECO_CELLS=$(ECO_CELLS) CIR_ECO_INSTANCE=$(ECO_INSTANCE) \
 	  CIR_BASE_CHAINS=$(FLOW_REPORTS)/scan_chains.rpt CIR_ECO_CHAINS=$(FLAG_REPORTS)/scan_chains.rpt \
 	  $(FLAG) run RUN_SCRIPT=$(ECO_DIR)/eco_insert.tcl RUN_LOG_NAME_STEM=5_4_eco_insert
-	CIR_ECO_ANTENNA_PASSES=4 $(FLAG) run RUN_SCRIPT=$(ECO_DIR)/eco_antenna.tcl RUN_LOG_NAME_STEM=5_5_eco_antenna
+	CIR_FLOW_DIR=$(FLOW_PROJECT)/flow CIR_ECO_INPUT=eco_routed.odb CIR_ECO_SPEF=eco_routed \
+	  $(FLAG) run RUN_SCRIPT=$(ECO_DIR)/eco_extract.tcl RUN_LOG_NAME_STEM=5_5_eco_extract
+	CIR_FLOW_DIR=$(FLOW_PROJECT)/flow CIR_ECO_SPEF=eco_routed \
+	  $(FLAG) run RUN_SCRIPT=$(ECO_DIR)/eco_repair.tcl RUN_LOG_NAME_STEM=5_6_eco_repair
+	CIR_ECO_ANTENNA_PASSES=4 $(FLAG) run RUN_SCRIPT=$(ECO_DIR)/eco_antenna.tcl RUN_LOG_NAME_STEM=5_7_eco_antenna
 	cp $(FLAG_RESULTS)/eco_start.sdc $(FLAG_RESULTS)/5_route.sdc
 	$(FLAG) do-finish do-gds
 	$(call STAGE_REPORT_IN,$(ECO_VARIANT),$(FLAG_RESULTS),6_final.odb,extracted)

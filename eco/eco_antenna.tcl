@@ -5,7 +5,7 @@
 # diodes with the detailed placer, which may move release 1.1 cells.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design eco_routed.odb eco_start.sdc
+load_design eco_repaired.odb eco_start.sdc
 source [file join [file dirname [info script]] eco_place.tcl]
 set block [ord::get_db_block]
 set ::eco_report [open $::env(REPORTS_DIR)/eco_insert.rpt a]
@@ -66,14 +66,17 @@ for {set pass 1} {$pass <= $::env(CIR_ECO_ANTENNA_PASSES) + 1} {incr pass} {
     if {!$found} {
       error "eco_antenna: $inst_name/$pin_name has no shape"
     }
-    set cell [odb::dbInst_create $block $diode eco_diode_$diodes]
+    set cell [odb::dbInst_create $block $diode eco_flag_diode_$diodes]
     [$cell findITerm A] connect $net
     place_on_fill $cell [list $x $y]
+    set new_list [open $::env(RESULTS_DIR)/eco_new_insts.txt a]
+    puts $new_list [$cell getName]
+    close $new_list
     incr diodes
     if {[lsearch -exact $nets $net] < 0} {
       lappend nets $net
     }
-    note "diode eco_diode_[expr {$diodes - 1}] on [string map {\\ {}} $net_name] at [string map {\\ {}} $inst_name]/$pin_name"
+    note "diode eco_flag_diode_[expr {$diodes - 1}] on [string map {\\ {}} $net_name] at [string map {\\ {}} $inst_name]/$pin_name"
   }
   global_connect
   foreach net $nets {

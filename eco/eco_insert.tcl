@@ -300,7 +300,10 @@ proc pull_cells {movable passes} {
             lappend others $other
           }
         }
-        if {[llength $others] == 0} {
+
+        # Leave out nets with many pins, such as the shift mask to all sixteen detects, which
+        # would pull every detect away from its own registers
+        if {[llength $others] == 0 || [llength $others] >= $::max_fanout} {
           continue
         }
         set weight [expr {1.0 / [llength $others]}]
@@ -563,7 +566,8 @@ foreach pass {1 2} {
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
   set buffers {}
   foreach inst [$block getInsts] {
-    if {![dict exists $base_insts [$inst getName]] && ![dict exists $legalized $inst]} {
+    if {![dict exists $base_insts [$inst getName]] && ![dict exists $legalized $inst]
+        && [lsearch -exact $fill_masters [[$inst getMaster] getName]] < 0} {
       lappend buffers $inst
       dict set place $inst [inst_center $inst]
     }
@@ -607,6 +611,20 @@ foreach net [$block getNets] {
   incr rerouted
   puts $::eco_report "rerouted release 1.1 net [plain $name]"
 }
+set new_list [open $::env(RESULTS_DIR)/eco_new_nets.txt w]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $base_pins [$net getName]]} {
+    puts $new_list [$net getName]
+  }
+}
+close $new_list
+set new_list [open $::env(RESULTS_DIR)/eco_new_insts.txt w]
+foreach inst [$block getInsts] {
+  if {![dict exists $base_insts [$inst getName]] && [lsearch -exact $fill_masters [[$inst getMaster] getName]] < 0} {
+    puts $new_list [$inst getName]
+  }
+}
+close $new_list
 set added_cells [expr {[llength [$block getInsts]] - [dict size $base_insts] + [llength $removed_fills] - $added_fills}]
 note "cells: $added_cells added, [llength $removed_fills] fill cells removed and $added_fills added;\
   nets: $new_nets new, [expr {$rerouted - $new_nets}] of release 1.1 rerouted"
