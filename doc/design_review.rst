@@ -207,8 +207,9 @@ the ECO stage and its sign-off configuration contain their fixes.
      - Copying the whole fan-in cone of the register that drives status bit 164 duplicates an unpermute bit
        across the macro rows and leaves its release 1.1 driver dead.
      - serious
-     - The release 1.1 driver stays, and one new gate ORs in the status term, which equals the patched
-       multiplexer because the bit is 0 in release 1.1.
+     - The release 1.1 driver stays, and new gates beside the output register OR in the status term,
+       which equals the patched multiplexer because the bit is 0 in release 1.1. Three cells are needed
+       for the term and the OR.
      - Sign-off's equivalence check of ``nakara_cir_eco``; unpermute-to-port group
    * - E4
      - The scan shift simulation compares each chain with the flow's chain report, so the chain with the

@@ -17,7 +17,8 @@ Views
 -----
 
 You build every view from the final database with ``make views``. The files are written to
-``build/views/``.
+``build/views/``. For release 1.2 you build the same files from the ECO's database with ``make eco-views``,
+which writes them to ``build/eco/views/``. The block keeps the name ``nakara_cir`` in every view.
 
 .. list-table::
    :header-rows: 1
@@ -265,6 +266,48 @@ The chain lengths are listed below.
 
 Results
 -------
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 adds status bit 164, results saturated, which tells the firmware whether any result of the
+last frame was clamped, so that it can pick the next frame's result shift without reading all 127 result
+words. The bit reads 0 until ``res_done`` rises and then holds the frame's value until the next accepted
+start or ``rst_n``, as the interface specification gives under Status word. Nothing else of the block's
+ports, pins, timing budgets or status word changes, so a chip built for release 1.1 reads the new bit
+with no other change.
+
+Release 1.2 is not signed off yet. The figures below come from run 26, the ECO on the development build,
+whose sign-off of the ECO level passed every check but the record of its figures, and whose own checks
+passed (run record "Run 26: the ECO on the development build"). They will be replaced by those of the
+release run. Timing is in ``func`` mode.
+
+.. list-table:: Release 1.2, timing by corner, in ns (run 26)
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS
+     - Hold WNS
+   * - slow, 1.08 V, 125 C
+     - +0.092
+     - +0.101
+   * - typical, 1.20 V, 25 C
+     - +1.487
+     - +0.086
+   * - fast, 1.32 V, -40 C
+     - +2.120
+     - +0.038
+
+In ``shift`` mode the slow corner has +4.537 ns of setup and the fast corner +0.038 ns of hold. The mean
+clock latency of the registers on ``clk`` is 3.550 ns at the slow corner and 1.433 ns at the fast corner,
+and the registers on port paths lie within 0.303 ns of it. The block takes 58.3 mW on the bench workload
+at the typical corner (release 1.1: 58.2 mW), with a static drop of 0.203%. Compared with release 1.1,
+setup at the slow corner is 0.030 ns lower, on a path from ``select_shift[0]``, which the ECO taps, to the
+correlator's write data, and hold at the fast corner is 0.014 ns lower, on the path from
+``u_fold_path.stage_first[6]`` to ``u_peak.stage_valid[1]``, neither of whose registers the ECO touches. Neither
+loss has been traced to its share of added load and rerouted wire. The scan chains are those of release 1.1, except chain 3, which has the new
+register between ``u_correlator.g_row[1].u_row.sum_i[127]`` and ``u_peak.peak_magnitude[13]`` and is 699
+flops long.
 
 Release 1.1
 ~~~~~~~~~~~

@@ -66,6 +66,8 @@ def main():
     rows = []
     for name in FROZEN:
         value = frozen.get("figures", {}).get(name, eco.get("figures", {}).get(name))
+        if isinstance(value, dict):
+            value = value.get("value")
         if value is None:
             fail(f"{args.eco} has no figure {name}")
         rows.append((name.replace("_", " "), "", f"{value:g}"))

@@ -1,7 +1,9 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. ``signoff.csv`` holds the figures as
+Each run that decided something has a record beside this table. Runs 25 and 26 judge the ECO level
+``nakara_cir_eco`` of release 1.2 on the development build; ``signoff.csv`` has no figures of that level
+yet. ``signoff.csv`` holds the figures as
 ``signoff run signoff/nakara_cir.toml --record`` wrote them in run 24, ``make signoff`` from a clean
 checkout of commit ``7130ab1``, release 1.1's sign-off; the sign-off of run 22's build at the same commit
 had written the same file byte for byte. Release 1.0's were written on run 11's build at commit ``e575922`` and stand in
@@ -274,3 +276,21 @@ clocks.
      - 0
      - 0
      - 829,241
+   * - 25 the ECO's first routed database (release 1.2, development build)
+     - release 1.1 with ``eco/rtl.patch``
+     - ECO stage to GDS on run 24's database; sign-off of ``nakara_cir_eco``: SIGNOFF FAIL on slack, electrical, frozen (an except entry that matched nothing) and record
+     - -7.120 (sign-off)
+     - -7.261 (sign-off)
+     - +0.046 fast (sign-off)
+     - not read
+     - 0
+     - 835,105
+   * - 26 the ECO on the development build
+     - release 1.1 with ``eco/rtl.patch``
+     - ECO stage with the drive repair to GDS on run 24's database; sign-off of ``nakara_cir_eco``: 30 passed, failed only record (no recorded figures of the level yet); own checks of the ECO level
+     - +0.092 (sign-off)
+     - 0.000 (sign-off)
+     - +0.038 fast (sign-off)
+     - not read
+     - 0
+     - 835,421

@@ -28,8 +28,10 @@ except = [
 reason = "the results-saturated register is a new sink of an ungated clock leaf"
 
 # The ECO's own targets: nothing of release 1.1 moves, at most twice the cells that the
-# patched copy's synthesis adds (539, build/eco/estimate.txt), and no more rerouted nets
-# than the change's own
+# patched copy's synthesis adds (539, build/eco/estimate.txt), and at most twice the nets
+# that the ECO adds or changes the pins of (about 900 in run 26: 765 new, 141 tapped or
+# rewired release 1.1 nets and the nets of its diodes), which leaves room for the nets that
+# the router rips up beside them
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -37,6 +39,10 @@ max = 0
 [[goal]]
 figure = "cells_added"
 max = 1078
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1800
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -58,9 +58,14 @@ size=$(stat -c %s "$good/power/instances.tsv")
 head -c $((size / 2)) "$good/power/instances.tsv" > "$work/cut/power/instances.tsv"
 expect_failure cut "ends inside a line"
 
-# Drop the last line, a fill cell without power
+# Drop the last fill cell's line, which only the instance count can catch
 make_case short
-head -n -1 "$good/power/instances.tsv" > "$work/short/power/instances.tsv"
+last_fill=$(awk -F'\t' '$2 ~ /^sg13g2_fill/ {line = NR} END {print line + 0}' "$good/power/instances.tsv")
+if [ "$last_fill" -eq 0 ]; then
+  echo "power_table_test: FAIL no fill cell in $good/power/instances.tsv"
+  status=1
+fi
+awk -v skip="$last_fill" 'NR != skip' "$good/power/instances.tsv" > "$work/short/power/instances.tsv"
 expect_failure short "the layout has"
 
 # Drop the line of one bank, 2.7 mW

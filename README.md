@@ -6,7 +6,15 @@ banks, tracks the carrier with a frequency loop, correlates the folded symbol wi
 lags and hands the results and their peak to the time-of-arrival engine. It is one flat block in IHP SG13G2
 at 142.6 MHz, about 40,000 cells plus eight two-port 256x32 SRAMs.
 
-![Routed layout, run 24](runs/24_final.png)
+![New cells of the results-saturated ECO, run 26](runs/26_eco_cells.png)
+
+Release 1.2 adds one status bit, results saturated (bit 164), as a functional ECO on release 1.1's routed
+database. It is **not signed off yet**: its release run, one `make signoff` from a clean checkout, which
+now rebuilds and signs off both levels, has not been run. On the development build (run 26), sign-off of
+the ECO level `nakara_cir_eco` passed 30 checks and failed only `record`, because `runs/signoff.csv` holds
+no figures of that level until the release run records them. Every own check of the ECO level passed
+there, the power table's after a fix of its own test. The ECO adds 765 cells and moves, resizes or removes none of release 1.1's, and the block takes
+58.3 mW on the bench workload. The section Release 1.2 gives the details.
 
 Release 1.1 (commit `7130ab1`) is **signed off**. Run 24, `make signoff` in one command from a clean
 checkout of `7130ab1` (1 hour 56 minutes on twelve flow threads), rebuilt it from synthesis to GDS and
@@ -16,7 +24,9 @@ against the 63.0 mW goal, where release 1.0 took 74.2 mW, with the function, clo
 outline and pins of 1.0. The run's `lock` check had no locked copy beside the clone and was not
 applicable; `signoff lock` passed there afterwards, and CI runs it. Run 22's build, signed off again at
 the same commit, gave the same figures to the last digit. The phase power check, which is not among the
-own checks, fails by 0.06 points (Open items). The section Release 1.1 gives the runs.
+own checks, fails by 0.06 points (Open items). The section Release 1.1 gives the runs. To rebuild release
+1.1 alone, check out `7130ab1` in a fresh clone, link `build/` to an empty folder and run `make signoff`;
+at later commits `make signoff-full` still builds and signs off release 1.1 alone, from the same flow files.
 
 Release 1.0 (commit `11f8d70`) stays signed off: `make signoff` in one command from a clean checkout of
 that commit (run 12, 2 hours 36 minutes on eight threads) rebuilds it from synthesis to GDS and views and
@@ -44,37 +54,115 @@ repairs and the tie cells are added.
 
 ## Targets and results
 
+The ECO column is run 26, the ECO of release 1.2 on the development build, with its sign-off of
+`nakara_cir_eco` (every check passed but `record`) and its own checks; the release run will replace it.
 Release 1.1's figures are from run 24, its `make signoff` at `7130ab1`, and from that run's own checks
 (run 22's build, signed off again at `7130ab1`, gave the same figures);
 release 1.0's from run 12, its `make signoff` at `11f8d70` (run 11, built from `e6054e3` with the same
 design, constraints and flow files, gave the same figures). Bench figures come from sign-off's bench check
 on the `workload` run.
 
-| Target | Specification | Release 1.1, run 24 | Release 1.0, run 12 |
-|---|---|---|---|
-| Main clock, slow corner, 5% OCV, 0.24 ns uncertainty | 7.011 ns, setup WNS >= 0 | +0.122 ns | +0.079 ns |
-| Setup, typical and fast corners; `shift` mode | >= 0 | +1.481 and +2.113 ns; `shift` +4.537 ns slow | +1.338 and +2.007 ns; `shift` +4.628 ns slow |
-| Hold, every corner and mode | >= 0 | +0.052 ns fast, +0.090 typical, +0.094 slow | +0.026 ns fast, +0.096 typical, +0.181 slow |
-| Port skew on `clk` | <= 0.5 ns | 0.291 ns at the slow corner | 0.247 ns |
-| Clock-pin slew, typical corner | <= 150 ps | 112.3 ps | 90.5 ps (419 ps in run 06) |
-| Slew and capacitance limits | none over | none over at any corner | none over (run 09: 3 capacitance pins) |
-| Flow against sign-off, 20 worst endpoints | within 5% of each path's delay | 0.00% on all 20 | 0.00% on all 20 |
-| Timing models against the flat block, port paths | within 0.020 ns | at most 1.3 ps, both corners | at most 1.3 ps, both corners |
-| Four path groups, slow corner, setup | >= 0 | sram_to_unpermute +1.662, unpermute_to_port +0.631, fold +0.201, correlator +0.122 ns | +1.578, +0.872, +0.831, +0.079 ns |
-| Static IR drop | < 3% per rail | 0.203% (2.44 mV), feed points at the assumed chip TopMetal2 crossings | 0.182% (2.19 mV) |
-| Power, bench workload, typical corner | at most 63.0 mW from release 1.1 | 58.2 mW, run 24 at `7130ab1` (clock 9.7, banks 21.4, registers 16.6, other logic 10.5) | 74.2 mW, run 12 at `11f8d70` (clock 22.9, banks 21.4, registers 17.6, other logic 12.3) |
-| DRC (kit deck, main rules), LVS, antennas | clean | 0 DRC markers, LVS clean, antennas clean | the same |
-| Global and detailed route | no overflow, no violations | 0 overflow; 0 violations after the two repair rounds | 0 overflow; 0 violations |
-| Bank clock lead over the mean register, slow corner | 1.2 ns planned | 1.677 ns (listed below) | 1.457 ns (listed below) |
-| Sweep of 1,016 lags | <= 14,262 cycles | 8,212 cycles | 8,212 cycles |
-| Fold rate | >= 998.4 MS/s | 998.43 MS/s | 998.43 MS/s |
-| Result latency | <= 5 cycles | 5 cycles, every state (bench, `d8f2862`; the locked bench passes on 1.1) | 5 cycles, every state |
-| Starting utilization (core less keep-out) | 46% | 46.1% in the frozen outline | 46.0% |
-| Utilization of the whole core, routed | (reported) | 46.3% | 47.9% |
-| Outline | 1.25:1 less a 22% x 28% north-east keep-out | 2101.92 x 1682.10 um, keep-out 462.72 x 472.50 um, as 1.0 | the same |
-| Size | about 33,000 cells (limit 66,000) | 40,393 logic cells | 39,860 logic cells (LAG_ROWS = 2) |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| Coverage | 90% of lines and branches | 99.7% lines, 97.3% branches | 100% lines, 99.6% branches |
+| Target | Specification | Release 1.2 ECO, run 26 (development build) | Release 1.1, run 24 | Release 1.0, run 12 |
+|---|---|---|---|---|
+| Main clock, slow corner, 5% OCV, 0.24 ns uncertainty | 7.011 ns, setup WNS >= 0 | +0.092 ns | +0.122 ns | +0.079 ns |
+| Setup, typical and fast corners; `shift` mode | >= 0 | +1.487 and +2.120 ns; `shift` +4.537 ns slow | +1.481 and +2.113 ns; `shift` +4.537 ns slow | +1.338 and +2.007 ns; `shift` +4.628 ns slow |
+| Hold, every corner and mode | >= 0 | +0.038 ns fast, +0.086 typical, +0.101 slow | +0.052 ns fast, +0.090 typical, +0.094 slow | +0.026 ns fast, +0.096 typical, +0.181 slow |
+| Port skew on `clk` | <= 0.5 ns | 0.303 ns at the slow corner | 0.291 ns at the slow corner | 0.247 ns |
+| Clock-pin slew, typical corner | <= 150 ps | 112.9 ps | 112.3 ps | 90.5 ps (419 ps in run 06) |
+| Slew and capacitance limits | none over | none over at any corner | none over at any corner | none over (run 09: 3 capacitance pins) |
+| Flow against sign-off, 20 worst endpoints | within 5% of each path's delay | 0.00% on all 20 | 0.00% on all 20 | 0.00% on all 20 |
+| Timing models against the flat block, port paths | within 0.020 ns | at most 1.3 ps, both corners | at most 1.3 ps, both corners | at most 1.3 ps, both corners |
+| Four path groups, slow corner, setup | >= 0 | sram_to_unpermute +1.667, unpermute_to_port +0.652, fold +0.177, correlator +0.092 ns | sram_to_unpermute +1.662, unpermute_to_port +0.631, fold +0.201, correlator +0.122 ns | +1.578, +0.872, +0.831, +0.079 ns |
+| Static IR drop | < 3% per rail | 0.203% (2.44 mV), the same feed points | 0.203% (2.44 mV), feed points at the assumed chip TopMetal2 crossings | 0.182% (2.19 mV) |
+| Power, bench workload, typical corner | at most 63.0 mW from release 1.1 | 58.3 mW, run 26 (clock 9.7, banks 21.4, registers 16.6, other logic 10.5) | 58.2 mW, run 24 at `7130ab1` (clock 9.7, banks 21.4, registers 16.6, other logic 10.5) | 74.2 mW, run 12 at `11f8d70` (clock 22.9, banks 21.4, registers 17.6, other logic 12.3) |
+| DRC (kit deck, main rules), LVS, antennas | clean | 0 DRC markers, LVS clean, antennas clean | 0 DRC markers, LVS clean, antennas clean | the same |
+| Global and detailed route | no overflow, no violations | 0 violations after the ECO's routing of its changed nets | 0 overflow; 0 violations after the two repair rounds | 0 overflow; 0 violations |
+| Bank clock lead over the mean register, slow corner | 1.2 ns planned | 1.684 ns (0.679 ns fast) | 1.677 ns (listed below) | 1.457 ns (listed below) |
+| Sweep of 1,016 lags | <= 14,262 cycles | 8,212 cycles | 8,212 cycles | 8,212 cycles |
+| Fold rate | >= 998.4 MS/s | 998.43 MS/s | 998.43 MS/s | 998.43 MS/s |
+| Result latency | <= 5 cycles | 5 cycles, every state (bench) | 5 cycles, every state (bench, `d8f2862`; the locked bench passes on 1.1) | 5 cycles, every state |
+| Starting utilization (core less keep-out) | 46% | release 1.1's floorplan | 46.1% in the frozen outline | 46.0% |
+| Utilization of the whole core, routed | (reported) | 46.5% | 46.3% | 47.9% |
+| Outline | 1.25:1 less a 22% x 28% north-east keep-out | as 1.1 | 2101.92 x 1682.10 um, keep-out 462.72 x 472.50 um, as 1.0 | the same |
+| Size | about 33,000 cells (limit 66,000) | 40,983 logic cells (the copy's synthesis) | 40,393 logic cells | 39,860 logic cells (LAG_ROWS = 2) |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Coverage | 90% of lines and branches | 99.7% lines, 97.3% branches | 99.7% lines, 97.3% branches | 100% lines, 99.6% branches |
+
+## Release 1.2
+
+Release 1.2 is release 1.1 with status bit 164, results saturated, added by a functional ECO. The bit
+tells whether the result shift and saturation clamped R_I or R_Q of any lag that the frame's sweep wrote.
+It reads 0 until `res_done` rises, and holds the frame's value until the next accepted start or `rst_n`
+(interface specification, Status word). No port, pin, budget, ring bit or other status field changes.
+
+`rtl/`, `model/`, `tb/`, `tests/cases/` and `constraints/` stay at release 1.1's content, and so does the
+flow that builds release 1.1's database, so make still rebuilds that database. The ECO is built on it in
+these steps, which `make signoff` runs after release 1.1's build:
+
+| Step | Command | What it does |
+|---|---|---|
+| Patched copy | `make eco-copy` | applies `eco/rtl.patch`, `eco/model.patch` and `eco/tb.patch` to a copy of `rtl/`, `model/`, `tb/` and the case generator in `build/eco/src`, and writes the patched bench's cases there |
+| Synthesis of the copy | `make eco-synth`, `make eco-estimate` | the flow's own synthesis of the copy; it has 539 cells more than release 1.1's, the ECO's estimate, which sets the `cells_added` goal at 1,078 |
+| ECO stage | `make eco-route` | `eco/eco_insert.tcl`, `eco/eco_extract.tcl`, `eco/eco_repair.tcl` and `eco/eco_antenna.tcl` on release 1.1's final routed database, then the flow's finish and GDS in the variant `flag` |
+| Views | `make eco-views` | the hand-off views of the ECO database in `build/eco/views`, with their manifest |
+| Own checks | `make eco-own-checks` | the own checks of the ECO level, on its netlist, database, chain report and sign-off run, and on the patched RTL and bench |
+| Sign-off | `signoff run signoff/nakara_cir_eco.toml` | the same limits as `nakara_cir`, a `[frozen]` table on release 1.1's database and the ECO's goals |
+
+The copy's flag register and its sixteen clamp detects are modules that synthesis keeps whole
+(`cir_saturation_flag` and `cir_clamp_detect`), so that the ECO stage can take the new register's cone from
+the copy's netlist without the saturation logic of release 1.1. The stage leaves out the cone's synthesis
+buffers, as the flow's floorplan does. Each release 1.1 net that the cone reads (bits 15 to 22 of
+`select_sum_i` and `select_sum_q`, `select_shift`, `select_write`) gains one pin, an `sg13g2_buf_2` beside
+its register. The register is an `sg13g2_sdfrbpq_1` on an ungated leaf of `clk`, stitched into scan chain 3,
+and the stage writes the chain report with it. Three new gates (`sg13g2_nor2b_1`, `sg13g2_and2_1`,
+`sg13g2_a21o_1`) beside the register of `res_data[164]` OR the status term `status_stage[3] &&
+!memory_stage[3] && res_done && results_saturated` into its input, whose release 1.1 driver stays. New cells go on sites that held fill cells,
+nearest the point where their nets pull them, and every release 1.1 cell keeps its master and place. After
+routing, the drive repair puts an `sg13g2_buf_8` beside the driver of each new net within the slew or
+capacitance margins on the extracted wires, and diodes on fill take the antenna violations. Only nets
+whose pins changed are routed again, though the router rips up some neighbours of the new wires.
+
+Run 26, on the development build, against release 1.1's run 24, from `eco/eco_table.py` on the two
+sign-off reports and routed path group reports (`runs/26_eco_table.txt`):
+
+| Figure | Release 1.1, run 24 | ECO, run 26 |
+|---|---|---|
+| cells added | - | 765 |
+| cells removed | - | 0 |
+| cells resized | - | 0 |
+| cells moved | - | 0 |
+| nets rerouted | - | 1273 |
+| setup slack func slow (ns) | +0.122 | +0.092 |
+| setup slack func typ (ns) | +1.481 | +1.487 |
+| setup slack func fast (ns) | +2.113 | +2.120 |
+| hold slack func slow (ns) | +0.094 | +0.101 |
+| hold slack func typ (ns) | +0.090 | +0.086 |
+| hold slack func fast (ns) | +0.052 | +0.038 |
+| setup slack shift slow (ns) | +4.537 | +4.537 |
+| hold slack shift fast (ns) | +0.052 | +0.038 |
+| sram_to_unpermute setup slow (ns) | +1.662 | +1.667 |
+| unpermute_to_port setup slow (ns) | +0.631 | +0.652 |
+| fold setup slow (ns) | +0.201 | +0.177 |
+| correlator setup slow (ns) | +0.122 | +0.092 |
+| sram_to_unpermute hold fast (ns) | +0.918 | +0.918 |
+| unpermute_to_port hold fast (ns) | +0.297 | +0.304 |
+| fold hold fast (ns) | +0.059 | +0.059 |
+| correlator hold fast (ns) | +0.052 | +0.043 |
+| power (mW) | 58.231 | 58.282 |
+| clock power (mW) | 9.709 | 9.723 |
+
+Sign-off's frozen check counts no fill cell. The ECO took out 1,844 of release 1.1's fill cells at its new
+cells' sites and added 225 one-site fill cells where a new cell covered half of a two-site one (run 26's
+final database against its start).
+
+The hand-off views of release 1.2 are those that `make eco-views` writes to `build/eco/views` from the
+ECO database: GDS, LEF, netlist, slow and fast SPEF and Liberty, the `func` and `shift` SDC and the pin
+order, with a manifest that names the commit, the run and the database relative to the checkout. Run 26's
+views are from the development build and are not the release's.
+
+Run 25 failed setup by 7.1 ns and electrical, on long wires from small drivers, and decided the present
+ECO stage (run record "Run 25: the ECO's first routed database"). Run 26's record is "Run 26: the ECO on
+the development build".
 
 ## Release 1.1
 
@@ -134,7 +222,10 @@ The test command is `make ci` (CI runs it as `.ci/run`). It runs the model self-
 simulation in Icarus, the keep-out GDS check on a bad input, `signoff run signoff/nakara_cir.toml --only
 lock,design,bench,coverage,mutants`, the clock gate activity check, the flow through placement with its checks (`make flow-ci`:
 unconstrained endpoints, constraints that match nothing, illegal macros, unconnected supplies, and the own
-floorplan and scan check), and `signoff run --early` on the placed database. It takes about 20 minutes.
+floorplan and scan check), and `signoff run --early` on the placed database. For the ECO level it makes the
+patched copy and runs `signoff run signoff/nakara_cir_eco.toml --only lock,design,bench`, the same with
+`mutants`, the flag mutant test `tests/flag_mutants.sh`, the copy's synthesis and `signoff run --early` on
+its netlist. It took 17 minutes 29 seconds on a clean clone of the ECO's first landing.
 
 | Command | What it does |
 |---|---|
@@ -157,7 +248,12 @@ floorplan and scan check), and `signoff run --early` on the placed database. It 
 | `make gate-activity` | each clock gate's open cycles against its registers' loads on the workload, and the four enable mutants failing it |
 | `make gate-placement` | where each clock gate stands against the registers it clocks, on the final database (a report) |
 | `make power-phases` | sign-off's power check on each phase of the workload (idle, fold, drain, sweep, read-back), after a sign-off run, with each kind's internal and switching energy over the phases against the whole run |
-| `make signoff` | the whole rebuild from synthesis to GDS and views, `signoff run signoff/nakara_cir.toml --record` and the own checks (2 hours 36 minutes on eight flow threads for release 1.0, run 12; about 2 hours 25 minutes on twelve for run 22, 1 hour 56 minutes for run 24) |
+| `make eco-copy`, `make eco-synth`, `make eco-estimate` | the ECO's patched copy in `build/eco/src`, its synthesis, and its cells against release 1.1's |
+| `make eco-route` | the ECO stages on release 1.1's final database and the flow's finish, in the variant `flag` (eight threads) |
+| `make eco-views`, `make eco-own-checks` | the ECO database's hand-off views in `build/eco/views`, and the own checks of the ECO level |
+| `bash tests/flag_mutants.sh` | the mutants of the flag's logic on the patched bench (also in CI) |
+| `make signoff-full` | release 1.1's rebuild from synthesis to GDS and views, `signoff run signoff/nakara_cir.toml --record` and the own checks (2 hours 36 minutes on eight flow threads for release 1.0, run 12; about 2 hours 25 minutes on twelve for run 22, 1 hour 56 minutes for run 24) |
+| `make signoff` | both levels (`scripts/signoff_levels.sh`): release 1.1's rebuild to its views, then the ECO's copy, synthesis, stages and views, each level's `signoff run --record` and own checks, release 1.1's sign-off beside the ECO's build; not yet run in one piece |
 
 ## Layout of the repository
 
@@ -169,13 +265,33 @@ floorplan and scan check), and `signoff run --early` on the placed database. It 
 | `constraints/` | the SDC for the func and shift modes |
 | `flow/` | ORFS settings, the project's hooks and the repair stage |
 | `scripts/` | own checks |
-| `signoff/` | sign-off configuration, the specification's limits, the open items and the workload phases' configurations |
+| `eco/` | the ECO of release 1.2: the patches, the ECO stages, the copy's estimate and cone scripts, the ECO level's design file, make rules and flag mutants |
+| `signoff/` | sign-off configurations of both levels, the specification's limits, the open items and the workload phases' configurations |
 | `doc/` | specification, interface specification, design review, integration notes |
 | `runs/` | run table, run records and sign-off's recorded figures |
 
 ## Open items
 
-Neither release has an open sign-off item (`signoff/pending` is empty). What else stays:
+Neither release has an open sign-off item (`signoff/pending` is empty). Release 1.2 is not signed off,
+because its release run has not been made. What else stays:
+
+- Release 1.2's release run: one `make signoff` from a clean checkout at the release commit, with
+  `--record` for both levels, then `make eco-views`. The two-level `make signoff` has not been run in one
+  piece; its steps ran separately in runs 24 (release 1.1) and 26 (the ECO). That run also shows whether the
+  rebuilt base's GDS hash equals the one in `runs/manifest_1.1.txt`.
+- The ECO costs 0.030 ns of setup at the slow corner (correlator group +0.092 ns against +0.122 ns in
+  release 1.1), 0.024 ns in the fold group, and 0.014 ns of hold at the fast corner, on paths whose share of
+  added load and of rerouted neighbouring wires has not been separated. Every group stays above 0. The
+  ECO's routing reroutes 1,273 nets, about 370 more than the ECO adds or changes the pins of, because the
+  router rips up neighbours of the new wires.
+- The copy's synthesis maps each clamp detect to 34 cells, against the ten that the plan reckoned, so the
+  flag's modules hold 570 cells. The estimate is 539 cells, because the rest of the copy synthesizes to 31
+  cells fewer than release 1.1's netlist.
+- Two flag mutants cannot be caught and are listed in `tests/flag_mutants.sh`: the flag qualified by
+  `select_active` instead of `select_write` (idle rows of the last pass repeat written words), and the
+  flag's reset value inverted (the flag is cleared at the start that every sweep needs and masked by
+  `res_done` until that sweep ends). A mask bit of the shared shift mask set or cleared one shift step
+  off is not caught at every shift (specification, Verification).
 
 - The bank clock branch leads the mean register by 1.677 ns at the slow corner after routing in release
   1.1 (runs 22 and 24), by 1.457 ns in release 1.0 (runs 11 and 12), where 1.2 ns was planned. Hold at the banks
