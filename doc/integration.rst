@@ -279,7 +279,8 @@ with no other change.
 
 Release 1.2 is not signed off yet. The figures below come from run 26, the ECO on the development build,
 whose sign-off of the ECO level passed every check but the record of its figures, and whose own checks
-passed (run record "Run 26: the ECO on the development build"). They will be replaced by those of the
+passed, the power table's after a fix of its own test (run record "Run 26: the ECO on the development
+build"). They will be replaced by those of the
 release run. Timing is in ``func`` mode.
 
 .. list-table:: Release 1.2, timing by corner, in ns (run 26)
