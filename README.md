@@ -225,7 +225,7 @@ unconstrained endpoints, constraints that match nothing, illegal macros, unconne
 floorplan and scan check), and `signoff run --early` on the placed database. For the ECO level it makes the
 patched copy and runs `signoff run signoff/nakara_cir_eco.toml --only lock,design,bench`, the same with
 `mutants`, the flag mutant test `tests/flag_mutants.sh`, the copy's synthesis and `signoff run --early` on
-its netlist. It took 17 minutes 29 seconds on a clean clone of the ECO's first landing.
+its netlist. It takes 15 to 18 minutes on a clean clone (15 minutes 9 seconds at `80d37fd`).
 
 | Command | What it does |
 |---|---|
