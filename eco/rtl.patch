@@ -18,6 +18,45 @@ diff -ruN a/rtl/cir_clamp_detect.sv b/rtl/cir_clamp_detect.sv
 +  assign clamped = top[7] ? |(~top[6:0] & tested) : |(top[6:0] & tested);
 +
 +endmodule
+diff -ruN a/rtl/cir_control.sv b/rtl/cir_control.sv
+--- a/rtl/cir_control.sv
++++ b/rtl/cir_control.sv
+@@ -47,6 +47,7 @@
+   state_t state_next;
+   logic frame_load;
+   logic in_frame;
++  logic found_now;
+   logic copy_clk;
+   logic [9:0] length_clamped;
+ 
+@@ -55,6 +56,10 @@
+   assign frame_load = sfd_sync && config_valid && (state != STATE_SWEEP);
+   assign in_frame = (state == STATE_ACCUMULATE) || (state == STATE_DRAIN) || (state == STATE_WAIT);
+ 
++  // sfd_found starts the sweep at the edge that samples it in wait, or at the end
++  // of the drain, as one recorded before does.
++  assign found_now = found_recorded || sfd_found;
++
+   // next state without a start
+   always_comb begin
+     state_run = state;
+@@ -65,14 +70,14 @@
+         end
+       end
+       STATE_DRAIN: begin
+-        if (drain_done && found_recorded) begin
++        if (drain_done && found_now) begin
+           state_run = STATE_SWEEP;
+         end else if (drain_done) begin
+           state_run = STATE_WAIT;
+         end
+       end
+       STATE_WAIT: begin
+-        if (found_recorded) begin
++        if (found_now) begin
+           state_run = STATE_SWEEP;
+         end
+       end
 diff -ruN a/rtl/cir_correlator.sv b/rtl/cir_correlator.sv
 --- a/rtl/cir_correlator.sv
 +++ b/rtl/cir_correlator.sv
@@ -66,6 +105,38 @@ diff -ruN a/rtl/cir_correlator.sv b/rtl/cir_correlator.sv
    // permute lanes to banks, lane i of word q goes to bank (i + q) mod 8
    always_comb begin
      for (int bank = 0; bank < 8; bank++) begin
+diff -ruN a/rtl/cir_ring.sv b/rtl/cir_ring.sv
+--- a/rtl/cir_ring.sv
++++ b/rtl/cir_ring.sv
+@@ -26,6 +26,7 @@
+   logic need_sync;
+   logic hold_valid;
+   logic pending;
++  logic load_seen;
+   logic load_accept;
+   logic refetch;
+ 
+@@ -63,8 +64,10 @@
+     .q     (need_sync)
+   );
+ 
++  // The ring takes no load while it is in reset, the hold register included
++  assign load_seen = ring_load && ring_rst_n;
+   assign pending = request || acknowledge_sync;
+-  assign load_accept = ring_load && !pending;
++  assign load_accept = load_seen && !pending;
+   assign refetch = need_sync && hold_valid && !pending;
+ 
+   // hold register, no reset
+@@ -98,7 +101,7 @@
+ 
+       if (load_accept) begin
+         load_refused <= 1'b0;
+-      end else if (ring_load) begin
++      end else if (load_seen) begin
+         load_refused <= 1'b1;
+       end
+     end
 diff -ruN a/rtl/cir_saturation_flag.sv b/rtl/cir_saturation_flag.sv
 --- a/rtl/cir_saturation_flag.sv
 +++ b/rtl/cir_saturation_flag.sv
