@@ -87,8 +87,9 @@ of the specification. Later work that changes the architecture gets the same rev
    * - M7
      - Fold saturation can never occur.
      - minor
-     - Kept as the requirements ask, with a coverage exclusion that gives the arithmetic.
-     - Coverage exclusion
+     - Kept as the requirements ask. The arithmetic in the specification, section Fold, shows that its
+       branches cannot be reached.
+     - None. The branches carry no coverage exclusion, and coverage counts them as missed.
    * - M8
      - The chip-group bank property fails across the wrap past word 126.
      - minor

@@ -4,9 +4,11 @@ Nakara-CIR interface
 You feed Nakara-CIR samples on the west edge, mark the frame with the delimiter strobes on the south edge and
 read the results on the lower east edge. The configuration arrives through a register ring on its own
 25 MHz clock. Everything except the ring and the test pins runs on ``clk``. The function behind these ports
-is described in the specification. Release 1.2 changes one thing at the ports, bit 164 of the status
-word, which now tells you whether the frame's results were clamped. Every port, pin, budget, ring bit and
-other status field is as in release 1.1, where bit 164 always read 0.
+is described in the specification. Release 1.2 changes three things at the ports. Bit 164 of the status
+word, which always read 0 in release 1.1, tells you whether the frame's results were clamped. The sweep
+starts at the edge that samples ``sfd_found`` in wait or at the end of the drain, and a ``ring_load`` while
+the ring domain is in reset is ignored. Every port, pin, budget, ring bit and other status field is as in
+release 1.1.
 
 Ports
 -----
@@ -187,8 +189,8 @@ Each strobe acts according to the state in force at the edge that samples it:
    * - ``sfd_found``
      - ignored
      - recorded
-     - recorded
-     - recorded, sweep starts
+     - recorded, sweep starts if the drain ends at that edge
+     - sweep starts
      - ignored
      - ignored
 
@@ -326,11 +328,14 @@ Bits that are not listed read 0.
 
 The fields change as follows between those points:
 
-- Peak lag and magnitude follow the running maximum during the sweep. Peak R\ :sub:`I` and R\ :sub:`Q`
-  read 0 until the edge at which ``res_done`` rises, where all four hold the final peak.
+- Peak lag and magnitude follow the running maximum during the sweep, over the lag words in increasing
+  order, at edges that are free. Peak R\ :sub:`I` and R\ :sub:`Q` read 0 until the edge at which
+  ``res_done`` rises, where all four hold the final peak.
 - Symbols folded read 0 until accumulation stops. They take the count one edge after the edge that samples
   the beat completing the frame's last word.
-- The frequency takes each PI update of the frame, the last one before the frame reaches the sweep.
+- The frequency takes each PI update of the frame, the last one before the frame reaches the sweep. It
+  takes an update at the 15th edge after the edge that completes the last word of the update's symbol, so
+  a status read sampled 12 edges after that edge is the first to show it.
 - Configuration valid rises at the edge at which the ``clk`` side takes a load (see `Loading`_) and falls
   only at ``rst_n``.
 - Dropped frame is set at every edge that samples ``sfd_sync`` high without accepting a start, and stays set
@@ -460,13 +465,14 @@ transfer and its outputs are 0 (``res_data``, ``res_valid`` and ``res_done`` for
      - frame state (to idle), active configuration (to reset values), configuration valid, status fields,
        ``res_done``, reads in flight
      - SRAM contents, shift chain, hold register, valid flag, load-refused flag
-     - The ``clk`` side asks for the hold register again, and the ring side sends it if its valid flag is
-       set. Until the copy completes, ``sfd_sync`` is ignored and sets the dropped-frame flag. Old results
-       cannot be read, because the state is idle.
+     - From the assertion of ``rst_n``, the ``clk`` side asks for the hold register again, and the ring
+       side sends it if its valid flag is set. With the valid flag set, the refetch becomes pending during
+       the reset, and a ``ring_load`` while it is pending is refused and sets the load-refused flag. Until
+       the copy completes, ``sfd_sync`` is ignored and sets the dropped-frame flag. Old results cannot be
+       read, because the state is idle.
    * - ``ring_rst_n``
      - shift chain, valid flag, request, load-refused flag
-     - hold register (while ``ring_load`` stays low), active configuration, configuration valid, the frame
-       in progress, results
+     - hold register, active configuration, configuration valid, the frame in progress, results
      - A request that has reached the ``clk`` side completes with the loaded values. One that has not is
        lost and must be loaded again. With the valid flag clear, a later ``rst_n`` leaves the configuration
        at its reset values until you load it.
@@ -521,11 +527,9 @@ Requests that meet
        is not yet valid at that edge, so ``sfd_sync`` there is ignored and sets the dropped-frame flag.
    * - ``ring_load`` while the ring domain is in reset, up to and including the second edge after
        ``ring_rst_n`` rises
-     - The request and both flags ignore it. The hold register still takes the cleared chain, unless the
-       ring side sees the acknowledge high. Because the valid flag is clear, those zeros are sent only by a
-       transfer that the ``clk`` side caught just before the reset and had not yet copied, which then
-       copies zeros or a mix. Keep ``ring_load`` low while ``ring_rst_n`` is low and for two edges after.
-   * - ``ring_rst_n`` within a few ``clk`` cycles of an accepted load, with ``ring_load`` low
+     - Ignored. The hold register is unchanged, and the request, the valid flag and the load-refused flag
+       are not affected.
+   * - ``ring_rst_n`` within a few ``clk`` cycles of an accepted load
      - Either outcome of the reset table can occur. The active configuration holds the old or the new
        values in full, never a mix.
    * - ``rst_n`` while a ring transfer is in flight
@@ -546,6 +550,9 @@ Requests that meet
      - Ignored, and the dropped-frame flag is set.
    * - ``sfd_sync`` when the stop rule or the end of the drain falls on the same edge
      - Restart.
+   * - ``sfd_sync`` one edge after the ``sfd_found`` that starts the sweep, in wait or at the end of the
+       drain
+     - Ignored, because the state is already sweep, and the dropped-frame flag is set.
    * - ``sfd_sync`` at the edge at which the sweep ends
      - Ignored, and the dropped-frame flag is set. ``res_done`` rises.
    * - A result read in flight when a start is accepted

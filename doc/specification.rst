@@ -150,8 +150,8 @@ and E + 2, all in the lower half. Symbol 0 of the new frame rewrites every tap b
 these accesses leave no trace.
 
 Fold saturation cannot be reached. Even at the 7-bit extremes, 512 symbols span only -32,768 to 32,256. It
-is kept because the customer's requirements ask for it, and its branches carry a coverage exclusion that
-gives this arithmetic as the reason.
+is kept because the customer's requirements ask for it. Its branches carry no coverage exclusion, and
+coverage counts them as missed.
 
 Frequency loop
 ~~~~~~~~~~~~~~
@@ -203,8 +203,10 @@ saturation is reachable.
 
 A pass issues its 127 reads on consecutive cycles, and G - 1 idle cycles separate two passes, so the
 write-out of one pass overlaps the reads of the next. After the last write the peak word is read back (see
-`Peak`_). Counted from the edge that samples ``sfd_found`` in wait to the first edge at which ``res_done``
-is high, a sweep takes 126 ceil(127 / G) + 148 cycles. The bound is 140 ceil(127 / G) cycles.
+`Peak`_). The sweep starts at the edge that samples ``sfd_found`` in wait, or at the last edge of the
+drain when ``sfd_found`` was recorded before that edge or is sampled at it. Counted from that edge to the
+edge that sets ``res_done``, a sweep takes exactly 126 ceil(127 / G) + 147 cycles. The bound is
+140 ceil(127 / G) cycles.
 
 .. list-table::
    :header-rows: 1
@@ -215,23 +217,23 @@ is high, a sweep takes 126 ceil(127 / G) + 148 cycles. The bound is 140 ceil(127
      - Bound
    * - 2
      - 64
-     - 8,212 cycles (57.6 us)
+     - 8,211 cycles (57.6 us)
      - 8,960 cycles
    * - 3
      - 43
-     - 5,566 cycles (39.0 us)
+     - 5,565 cycles (39.0 us)
      - 6,020 cycles
    * - 4
      - 32
-     - 4,180 cycles (29.3 us)
+     - 4,179 cycles (29.3 us)
      - 4,480 cycles
    * - 5
      - 26
-     - 3,424 cycles (24.0 us)
+     - 3,423 cycles (24.0 us)
      - 3,640 cycles
    * - 6
      - 22
-     - 2,920 cycles (20.5 us)
+     - 2,919 cycles (20.5 us)
      - 3,080 cycles
 
 Every value is inside the firmware's 100 us, which is the specification's limit of 14,262 cycles.
@@ -309,13 +311,13 @@ so they show the change from edge E + 1.
      - stop rule met
      - drain
    * - drain
-     - fold and loop settled, ``sfd_found`` recorded
+     - fold and loop settled, ``sfd_found`` recorded before or sampled at that edge
      - sweep
    * - drain
-     - fold and loop settled, ``sfd_found`` not recorded
+     - fold and loop settled, no ``sfd_found``
      - wait
    * - wait
-     - ``sfd_found`` recorded
+     - ``sfd_found``
      - sweep
    * - sweep
      - last result and peak written
@@ -327,14 +329,15 @@ so they show the change from edge E + 1.
      - ``sfd_sync``
      - accumulate (start), ``res_done`` falls
 
-The fold and loop have settled seven cycles after the last fold write, by which time the frequency update
-of the last symbol is also done. A restart takes precedence over every other event at the same edge.
-``sfd_found`` is recorded only in accumulate, drain and wait, and an accepted start clears the record.
+The fold and loop have settled seven cycles after the last fold write, by which time the frequency update of
+the last symbol is also done. The drain ends at the 16th edge after the edge that completes the frame's last
+word. The state at that edge is still drain, so an ``sfd_sync`` sampled there restarts the frame, and without
+one the state after that edge is wait or sweep. A restart takes precedence over every other event at the same
+edge. ``sfd_found`` is recorded only in accumulate, drain and wait, and an accepted start clears the record.
 ``frame_start`` is high in the cycle after an accepted start. It opens the gate of the frame copy and clears
 the results-saturated flag at edge E + 1, one edge after ``res_done`` has fallen. The configuration can be
 invalid only in idle, because only ``rst_n`` clears it and ``rst_n`` also returns the state to idle. The
-outcome of every strobe in every state, as you see it at the ports, is tabled in the interface
-specification.
+outcome of every strobe in every state, as you see it at the ports, is tabled in the interface specification.
 
 Register ring and handshake
 ---------------------------
@@ -348,9 +351,9 @@ configuration share one field map.
 request is pending. A request is pending while the request is high or the acknowledge is still seen high on
 the ring side. The hold register has no reset and never changes while a request is pending, so a load in
 that time is refused and sets the load-refused flag. That flag is synchronized into the status word, and the
-firmware must load again when it reads it set. Note that the hold register is clocked by every
-``ring_load`` that finds no request pending, even while ``ring_rst_n`` holds the rest of the ring in reset,
-and then takes the cleared chain.
+firmware must load again when it reads it set. A ``ring_load`` while the ring domain is in reset, up to
+and including the second ``ring_clk`` edge after ``ring_rst_n`` rises, is ignored. The hold register keeps
+its value, and the request, the valid flag and the load-refused flag ignore it.
 
 The handshake is four-phase through two-flop ``cir_sync`` synchronizers. When the ``clk`` side sees the
 request high and its acknowledge low, it raises the acknowledge and sets configuration valid, and at the
@@ -361,10 +364,10 @@ still takes the old configuration. The ring side drops the request when it sees 
 at 40 ns, a load sampled at any of the five ``ring_clk`` edges after an accepted load is refused. The ring
 side's acknowledge synchronizer has no reset, so it shows the true level as soon as ``ring_rst_n`` ends.
 
-After ``rst_n`` the ``clk`` side raises ``need``, which is synchronized into the ring domain. When the ring
-side sees ``need`` high, its valid flag set and no request pending, it raises a request by itself. ``need``
-falls when a copy completes. The configuration therefore returns after a reset of ``clk`` alone without
-firmware action.
+From the assertion of ``rst_n`` the ``clk`` side raises ``need``, which is synchronized into the ring domain.
+When the ring side sees ``need`` high, its valid flag set and no request pending, it raises a request by
+itself. ``need`` falls when a copy completes. The configuration therefore returns after a reset of ``clk``
+alone without firmware action.
 
 Clocks, resets and modes
 ------------------------
@@ -422,7 +425,7 @@ gates, 39 at G = 2:
      - shift chain
    * - ``u_ring.u_hold_gate``
      - ``ring_clk``
-     - a load that finds no request pending
+     - a load outside the ring reset that finds no request pending
      - hold register
    * - ``u_config.u_active_gate``
      - ``clk``
@@ -833,7 +836,7 @@ to reach it.
 The first synthesis gave 47,397 cells at G = 4 and 39,243 at G = 2 (run 01), so ``LAG_ROWS`` is 2 and the
 planned size is corrected to about 40,000 cells. The estimate above was low mainly in the rotator lanes
 (about 1,050 cells each), the lag rows (about 3,400 each), and the correlator's own control and write-out
-and the peak, which it left out. At G = 2 a sweep takes 8,212 cycles (57.6 us).
+and the peak, which it left out. At G = 2 a sweep takes 8,211 cycles (57.6 us).
 
 Verification
 ------------
@@ -934,8 +937,8 @@ start that every sweep needs and hidden by ``res_done`` until that sweep ends. T
 writes nothing holds lag word 0 again, so counting it adds no clamp that word 0 has not shown. The check
 fails when any other alteration survives or cannot be built.
 
-The workload counts ``sweep_cycles`` from the edge that samples ``sfd_found``, driven 64 cycles after the beat
-that completes the last symbol, to the first edge at which ``res_done`` is high. ``fold_msps`` is 8 B / (C T),
+The workload counts ``sweep_cycles`` from the edge that samples ``sfd_found`` in wait, driven 64 cycles after
+the beat that completes the last symbol, to the edge that sets ``res_done``. ``fold_msps`` is 8 B / (C T),
 where B is the number of valid beats from beat 0 to the beat that completes the last folded word, C the
 number of cycles over the same edges counted inclusively, and T the bench's clock period of 7.011 ns. The specification's
 limits are at most 14,262 sweep cycles and at least 998.4 MS/s.

@@ -58,7 +58,7 @@ BASE_SYNTH = $(ECO_PROJECT)/build/flow/results/ihp-sg13g2/nakara_cir/base/1_2_yo
 ECO_ESTIMATE = $(ECO_BUILD)/estimate.txt
 
 # The cells_added goal of signoff/nakara_cir_eco.toml is twice this estimate
-ECO_ESTIMATE_CELLS = 539
+ECO_ESTIMATE_CELLS = 575
 
 $(ECO_ESTIMATE): $(ECO_SYNTH) $(BASE_SYNTH) $(ECO_DIR)/eco_estimate.py
 	python3 $(ECO_DIR)/eco_estimate.py --base $(BASE_SYNTH) --eco $(ECO_SYNTH) --keep '$(ECO_KEEP_MODULES)' --out $@

@@ -1,4 +1,5 @@
-# Results-saturated flag, inserted into release 1.1's routed database
+# Results-saturated flag and the frame-control and ring mends, inserted into release 1.1's
+# routed database
 #
 # Every release 1.1 instance and net keeps its cell, size and place. The new cells go on
 # sites that only fill cells held, next to their logic, and only the nets whose pins
@@ -409,6 +410,9 @@ note "status bit: release 1.1 driver [plain [[[driver $old_input] getInst] getNa
   ([um [lindex $output_place 0]], [um [lindex $output_place 1]]) um; branches [plain [$status_stage getName]],\
   [plain [$memory_stage getName]], [plain [$done getName]]"
 
+# Mend the frame control and the ring
+source [file join [file dirname [info script]] eco_mend.tcl]
+
 # Stitch the register into the chain link that it lengthens least
 set chains {}
 set chain_file [open $::env(CIR_BASE_CHAINS)]
@@ -544,6 +548,7 @@ proc legalize {insts} {
 }
 legalize [dict keys $tap_of]
 legalize [list $status_read $status_flag $status_or]
+legalize $mend_insts
 set by_distance {}
 foreach inst [concat $movable $repaired] {
   lappend by_distance [list [distance [dict get $place $inst] [list $flop_x $flop_y]] $inst]

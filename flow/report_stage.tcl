@@ -60,7 +60,7 @@ proc registers_matching {patterns} {
 
 # Group the paths that the requirements name
 set banks [get_cells -filter "ref_name == $::env(CIR_SRAM)" *]
-set unpermute_inputs [registers_matching {g_bank*read_word* lane_source* rotation*}]
+set unpermute_inputs [registers_matching {g_bank*read_word* lane_source* rotation* fold_data*}]
 group_path -name sram_to_unpermute -from $banks
 group_path -name unpermute_to_port -from $unpermute_inputs -to [registers_matching {u_result_port*}]
 group_path -name fold -to [registers_matching {u_fold_path*}]

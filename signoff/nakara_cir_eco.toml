@@ -28,7 +28,7 @@ except = [
 reason = "the results-saturated register is a new sink of an ungated clock leaf"
 
 # The ECO's own targets: nothing of release 1.1 moves, at most twice the cells that the
-# patched copy's synthesis adds (539, build/eco/estimate.txt), and at most twice the nets
+# patched copy's synthesis adds (575, build/eco/estimate.txt), and at most twice the nets
 # that the ECO adds or changes the pins of (about 900 in run 26: 765 new, 141 tapped or
 # rewired release 1.1 nets and the nets of its diodes), which leaves room for the nets that
 # the router rips up beside them
@@ -38,7 +38,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 1078
+max = 1150
 
 [[goal]]
 figure = "nets_rerouted"
