@@ -68,8 +68,8 @@
       "+test=offsets",
       "+test=saturation",
       "+test=freq_loop",
-      "+test=strobes",
-      "+test=ring",
+      "+test=strobes,sweep_start",
+      "+test=ring,ring_load_reset",
       "+test=clk_reset",
       "+test=flag_clamp",
       "+test=flag_full_scale",
