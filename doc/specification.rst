@@ -845,9 +845,11 @@ The NumPy reference model (``model/nakara_model.py``) comes before the RTL and i
 knows beats, never cycles, and its self-test checks it against small independent computations.
 
 The self-checking testbench is written from this specification and the interface specification, not from
-the RTL. It checks every result and status word against the model. It has twelve runs, which
-together take under 40 seconds, and it holds one instance of the design at the chosen ``LAG_ROWS``.
-Release 1.1's testbench had the first eight, and release 1.2 adds the four ``flag_`` runs.
+the RTL. It checks every result and status word against the model, and every sweep's length against the
+exact count under `Correlator`_. It has fourteen tests in twelve runs, which together take under 40 seconds,
+and it holds one instance of the design at the chosen ``LAG_ROWS``. ``sweep_start`` runs after ``strobes``
+and ``ring_load_reset`` after ``ring`` in one simulation each, after a reset of both domains. Release 1.1's
+testbench had the first eight tests, and release 1.2 adds the four ``flag_`` runs and those two tests.
 
 .. list-table::
    :header-rows: 1
@@ -870,9 +872,20 @@ Release 1.1's testbench had the first eight, and release 1.2 adds the four ``fla
        state, which is what two instances must agree on.
    * - ``strobes``
      - Each delimiter strobe in each state, both strobes on one edge, and reads in flight across a start.
+   * - ``sweep_start``
+     - Three 16-symbol frames that stop on their length at edge X, with ``sfd_found`` in wait at X + 21, at
+       the drain's last edge X + 16 and in the drain at X + 15, each followed by ``sfd_sync`` on the first
+       edge of the sweep, which must only set the dropped-frame flag. ``res_done`` must rise exactly at the
+       sweep count after the start, with the frame's results, peak and status.
    * - ``ring``
      - Ring loads in every state, a second load while one is pending, the load-refused flag, and
        ``ring_rst_n`` alone at twelve points of a transfer with shifts and loads on the edges around its end.
+   * - ``ring_load_reset``
+     - A load accepted while ``rst_n`` holds the ``clk`` side, then ``ring_rst_n`` after ``clk`` edge 3 of the
+       release and ``ring_load`` in the ring reset, or at ``ring_clk`` edge 1 or 2 after it, before the
+       ``clk`` side copies the hold register. The frame that follows must give the loaded configuration's
+       results. For the loads at edges 1 and 2 the bench runs ``clk`` at 100 ns around the release, because
+       edges 3 to 6 span only 21 ns at its stated period.
    * - ``clk_reset``
      - ``rst_n`` alone in mid-frame, reads on the edges around its end, ``sfd_sync`` on every cycle until the
        configuration returns, a load during the refetch, and a frame without a new load.
@@ -900,9 +913,10 @@ Release 1.1's testbench had the first eight, and release 1.2 adds the four ``fla
        is less than 2\ :sup:`21`, the loop turns freely and each sample of the two lanes is picked for the
        angle that rotates it. The run simulates about 1 ms, the longest of all.
 
-Every run except ``workload`` and the ``flag_`` runs also issues a random read in about half of all cycles,
-so reads are checked in every state and at address 127. The ``flag_`` runs read the status word in every
-cycle, which compares bit 164 with the model on every edge of every state.
+Every test except ``workload``, the ``flag_`` runs, ``sweep_start`` and ``ring_load_reset`` also issues a
+random read in about half of all cycles, so reads are checked in every state and at address 127. Those five
+read the status word in every cycle that has no result read, which compares bit 164 and the strobes'
+outcomes with the model on every edge of every state.
 
 Each of the sixteen clamp detects needs a frame in which it alone fires, since the OR of the detects hides a
 detect that never fires whenever another sum clamps with it. A one-sum pair is two 16-symbol frames on the
