@@ -914,9 +914,9 @@ testbench had the first eight tests, and release 1.2 adds the four ``flag_`` run
        angle that rotates it. The run simulates about 1 ms, the longest of all.
 
 Every test except ``workload``, the ``flag_`` runs, ``sweep_start`` and ``ring_load_reset`` also issues a
-random read in about half of all cycles, so reads are checked in every state and at address 127. Those five
-read the status word in every cycle that has no result read, which compares bit 164 and the strobes'
-outcomes with the model on every edge of every state.
+random read in about half of all cycles, so reads are checked in every state and at address 127. The
+``flag_`` runs, ``sweep_start`` and ``ring_load_reset`` read the status word in every cycle that has no
+result read, which compares bit 164 and the strobes' outcomes with the model on every edge of every state.
 
 Each of the sixteen clamp detects needs a frame in which it alone fires, since the OR of the detects hides a
 detect that never fires whenever another sum clamps with it. A one-sum pair is two 16-symbol frames on the
