@@ -2,8 +2,9 @@
 #
 # The new cells sit where fill left room, often tens of microns from their logic, so some of
 # their nets run long from small drivers. Each new net within the slew or capacitance margins
-# on its extracted wires gets a strong buffer beside its driver, on fill, and the nets whose
-# pins changed are routed again. Release 1.1's nets are left as they are.
+# on its extracted wires, or with over 0.5 ns of slew, gets a strong buffer beside its driver,
+# on fill, and the nets whose pins changed are routed again. Release 1.1's nets are left as
+# they are.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design eco_routed.odb eco_start.sdc
@@ -69,6 +70,29 @@ if {$listed == 0} {
   error "eco_repair: report_check_types listed no slew or capacitance pin"
 }
 note "drive repair: [dict size $weak] new nets within the slew or capacitance margins"
+
+# Add each new net whose slowest pin sees more than 0.5 ns of slew. Such a net runs long
+# from a one-times driver, well inside the limits, and cost the flag's path through the
+# shift mask over a nanosecond at the slow corner.
+set slow_slew 0.5
+set slow 0
+dict for {name unused} $new_nets {
+  set timing_net [get_nets -quiet $name]
+  if {[llength $timing_net] != 1} {
+    error "eco_repair: the timer has no net $name"
+  }
+  set worst 0.0
+  foreach pin [get_pins -quiet -of_objects $timing_net] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  set net [sta::sta_to_db_net $timing_net]
+  if {$worst > $slow_slew && ![dict exists $weak $net]} {
+    dict set weak $net $timing_net
+    incr slow
+    note "drive repair: [string map {\\ {}} $name] reaches [format %.3f $worst] ns of slew"
+  }
+}
+note "drive repair: $slow more new nets over $slow_slew ns of slew"
 
 # Buffer each at its driver
 set before_pins [net_pins]
