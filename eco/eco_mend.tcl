@@ -159,6 +159,28 @@ foreach entry [mend_loads $found_net] {
 if {[llength $targets] == 0} {
   error "eco_mend: no load of found_recorded reaches the state register"
 }
+
+# Drive sfd_found's branch with a strong buffer beside its one-times input buffer, which
+# otherwise also drives the long wire to the new gates inside the port's 3.6 ns budget
+set strobe [nearest_branch [find_net sfd_found] [mend_centre [lmap entry $targets {lindex $entry 0}]]]
+set weak_driver [driver $strobe]
+set boost [odb::dbInst_create $block [master sg13g2_buf_8] eco_found_strobe]
+set boosted [odb::dbNet_create $block eco_found_strobe_net]
+set moved 0
+foreach term [$strobe getITerms] {
+  if {[$term isInputSignal]} {
+    $term disconnect
+    $term connect $boosted
+    incr moved
+  }
+}
+[$boost findITerm A] connect $strobe
+[$boost findITerm X] connect $boosted
+dict set place $boost [inst_center [$weak_driver getInst]]
+lappend mend_insts $boost
+note "found_now: sfd_found's branch [plain [$strobe getName]] of [plain [[$weak_driver getInst] getName]] drives\
+  eco_found_strobe, which takes its $moved loads"
+
 foreach polarity {1 0} {
   set terms {}
   foreach entry $targets {
@@ -171,18 +193,17 @@ foreach polarity {1 0} {
   }
   set point [mend_centre $terms]
   set record [nearest_branch $found_net $point]
-  set strobe [nearest_branch [find_net sfd_found] $point]
   if {$polarity} {
-    set now [mend_gate eco_found_now sg13g2_or2_1 $record $strobe $point]
+    set now [mend_gate eco_found_now sg13g2_or2_1 $record $boosted $point]
   } else {
-    set now [mend_gate eco_found_now_n sg13g2_nor2_1 $record $strobe $point]
+    set now [mend_gate eco_found_now_n sg13g2_nor2_1 $record $boosted $point]
   }
   foreach term $terms {
     $term disconnect
     $term connect $now
   }
   note "found_now: [llength $terms] pins of polarity $polarity on [plain [$now getName]], inputs\
-    [plain [$record getName]] and [plain [$strobe getName]], at ([um [lindex $point 0]], [um [lindex $point 1]]) um"
+    [plain [$record getName]] and [plain [$boosted getName]], at ([um [lindex $point 0]], [um [lindex $point 1]]) um"
 }
 
 # Qualify ring_load with the ring's synchronized reset ahead of every load, so that the hold
