@@ -273,42 +273,48 @@ Release 1.2
 Release 1.2 adds status bit 164, results saturated, which tells the firmware whether any result of the
 last frame was clamped, so that it can pick the next frame's result shift without reading all 127 result
 words. The bit reads 0 until ``res_done`` rises and then holds the frame's value until the next accepted
-start or ``rst_n``, as the interface specification gives under Status word. Nothing else of the block's
-ports, pins, timing budgets or status word changes, so a chip built for release 1.1 reads the new bit
-with no other change.
+start or ``rst_n``, as the interface specification gives under Status word.
 
-Release 1.2 is not signed off yet. The figures below come from run 26, the ECO on the development build,
-whose sign-off of the ECO level passed every check but the record of its figures, and whose own checks
-passed, the power table's after a fix of its own test (run record "Run 26: the ECO on the development
-build"). They will be replaced by those of the
-release run. Timing is in ``func`` mode.
+Two outcomes at the ports also differ from release 1.1. An ``sfd_found`` sampled in wait, or at the last
+edge of the drain, starts the sweep at that edge, so an ``sfd_sync`` one edge later is ignored and sets the
+dropped-frame flag, and ``res_done`` rises one edge earlier than in release 1.1 after a start in wait.
+A ``ring_load`` while the ring domain is in reset is ignored, where release 1.1's hold register took the
+cleared chain. Both are given in the interface specification under Delimiter strobes and Requests that
+meet. The ports, pins, timing budgets and the other status fields are those of release 1.1, so a chip
+built for release 1.1 takes release 1.2 with no other change.
 
-.. list-table:: Release 1.2, timing by corner, in ns (run 26)
+The figures below come from run 28, ``make signoff`` in one command from a clean checkout of commit
+``37db607``, which ended with ``SIGNOFF PASS`` for ``nakara_cir_eco`` and ``nakara_cir`` and no open item,
+and from the ECO level's own checks (run record "Run 28: release 1.2 in one command"). Timing is in
+``func`` mode.
+
+.. list-table:: Release 1.2, timing by corner, in ns (run 28)
    :header-rows: 1
 
    * - Corner
      - Setup WNS
      - Hold WNS
    * - slow, 1.08 V, 125 C
-     - +0.092
-     - +0.101
+     - +0.085
+     - +0.090
    * - typical, 1.20 V, 25 C
-     - +1.487
-     - +0.086
+     - +1.382
+     - +0.076
    * - fast, 1.32 V, -40 C
-     - +2.120
+     - +2.034
      - +0.038
 
-In ``shift`` mode the slow corner has +4.537 ns of setup and the fast corner +0.038 ns of hold. The mean
-clock latency of the registers on ``clk`` is 3.550 ns at the slow corner and 1.433 ns at the fast corner,
-and the registers on port paths lie within 0.303 ns of it. The block takes 58.3 mW on the bench workload
+In ``shift`` mode the slow corner has +3.108 ns of setup and the fast corner +0.038 ns of hold. The mean
+clock latency of the registers on ``clk`` is 3.549 ns at the slow corner and 1.432 ns at the fast corner,
+and the registers on port paths lie within 0.300 ns of it. The block takes 58.3 mW on the bench workload
 at the typical corner (release 1.1: 58.2 mW), with a static drop of 0.203%. Compared with release 1.1,
-setup at the slow corner is 0.030 ns lower, on a path from ``select_shift[0]``, which the ECO taps, to the
-correlator's write data, and hold at the fast corner is 0.014 ns lower, on the path from
-``u_fold_path.stage_first[6]`` to ``u_peak.stage_valid[1]``, neither of whose registers the ECO touches. Neither
-loss has been traced to its share of added load and rerouted wire. The scan chains are those of release 1.1, except chain 3, which has the new
-register between ``u_correlator.g_row[1].u_row.sum_i[127]`` and ``u_peak.peak_magnitude[13]`` and is 699
-flops long.
+setup at the slow corner is 0.037 ns lower, in the correlator group, and hold at the fast corner 0.014 ns
+lower. Neither loss has been traced to its share of added load and rerouted wire. The routed path groups
+at the slow corner are ``sram_to_unpermute`` +1.669 ns, ``unpermute_to_port`` +0.219 ns (from
+``fold_data`` as well as the read words, lane sources and rotation), ``fold`` +0.151 ns and
+``correlator`` +0.085 ns. The timing models differ from the flat block by at most 1.4 ps on the port
+paths. The scan chains are those of release 1.1, except chain 3, which has the new register between
+``u_correlator.g_row[1].u_row.sum_i[127]`` and ``u_peak.peak_magnitude[13]`` and is 699 flops long.
 
 Release 1.1
 ~~~~~~~~~~~

@@ -1,13 +1,13 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Runs 25 and 26 judge the ECO level
-``nakara_cir_eco`` of release 1.2 on the development build; ``signoff.csv`` has no figures of that level
-yet. ``signoff.csv`` holds the figures as
-``signoff run signoff/nakara_cir.toml --record`` wrote them in run 24, ``make signoff`` from a clean
-checkout of commit ``7130ab1``, release 1.1's sign-off; the sign-off of run 22's build at the same commit
-had written the same file byte for byte. Release 1.0's were written on run 11's build at commit ``e575922`` and stand in
-that commit's history; run 12's sign-off compared its figures with them and passed. Timing
+Each run that decided something has a record beside this table. Runs 25 to 27 judge the ECO level
+``nakara_cir_eco`` of release 1.2 on development builds, and run 28 is its release run. ``signoff.csv``
+holds the figures as ``signoff run --record`` wrote them in run 28, ``make signoff`` from a clean checkout
+of commit ``37db607``: the rows of ``nakara_cir`` (release 1.1, unchanged from those that run 24 wrote at
+commit ``7130ab1``, and from run 22's build before it) and the first rows of ``nakara_cir_eco``. Release
+1.0's were written on run 11's build at commit ``e575922`` and stand in that commit's history; run 12's
+sign-off compared its figures with them and passed. Timing
 is at the slow corner in func mode with 5% OCV and 0.24 ns setup uncertainty. Placed figures use ideal
 clocks.
 
@@ -294,3 +294,21 @@ clocks.
      - not read
      - 0
      - 835,421
+   * - 27 the mends in the ECO, development build (three tries)
+     - release 1.1 with ``eco/rtl.patch`` and the frame-control and ring mends
+     - ECO stages to GDS on release 1.1 rebuilt from ``050a813``; sign-off of ``nakara_cir_eco``: try 1 failed slack (-0.436), try 2 failed slack (-0.024), try 3 30 passed, failed only record
+     - +0.085 (sign-off, try 3)
+     - 0.000 (sign-off, try 3)
+     - +0.038 fast (sign-off, try 3)
+     - not read
+     - 0
+     - 835,606
+   * - 28 release 1.2 in one command
+     - release 1.1 with ``eco/rtl.patch`` at ``37db607``
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS for ``nakara_cir`` (29 passed) and ``nakara_cir_eco`` (30 passed), every own check of both levels passed
+     - +0.085 (sign-off)
+     - 0.000 (sign-off)
+     - +0.038 fast (sign-off)
+     - not read
+     - 0
+     - 835,606

@@ -6,17 +6,19 @@ banks, tracks the carrier with a frequency loop, correlates the folded symbol wi
 lags and hands the results and their peak to the time-of-arrival engine. It is one flat block in IHP SG13G2
 at 142.6 MHz, about 40,000 cells plus eight two-port 256x32 SRAMs.
 
-![New cells of the results-saturated ECO, run 26](runs/26_eco_cells.png)
+![New cells of the release 1.2 ECO, run 28](runs/28_eco_cells.png)
 
-Release 1.2 adds one status bit, results saturated (bit 164), as a functional ECO on release 1.1's routed
-database. It is **not signed off yet**: its release run, one `make signoff` from a clean checkout, which
-now rebuilds and signs off both levels, has not been run. On the development build (run 26), sign-off of
-the ECO level `nakara_cir_eco` passed 30 checks and failed only `record`, because `runs/signoff.csv` holds
-no figures of that level until the release run records them. Every own check of the ECO level passed
-there, the power table's after a fix of its own test. The ECO adds 765 cells and moves, resizes or removes none of release 1.1's, and the block takes
-58.3 mW on the bench workload. The section Release 1.2 gives the details.
+Release 1.2 (commit `37db607`) is **signed off**. It is a functional ECO on release 1.1's routed database
+that adds one status bit, results saturated (bit 164), and mends two outcomes at the ports: an
+`sfd_found` sampled in wait or at the drain's last edge starts the sweep at that edge, and a `ring_load`
+while the ring domain is in reset is ignored. Run 28, `make signoff` in one command from a clean checkout
+of `37db607` (94 minutes 51 seconds), rebuilt release 1.1 from synthesis to its views and built the ECO on
+it, and ended with `SIGNOFF PASS` for both levels, `nakara_cir` (29 passed) and `nakara_cir_eco` (30
+passed), in `func` and `shift` at every corner with none open, and every own check of both levels passed.
+The ECO adds 775 cells and moves, resizes or removes none of release 1.1's, and the block takes 58.3 mW on
+the bench workload. The section Release 1.2 gives the details.
 
-Release 1.1 (commit `7130ab1`) is **signed off**. Run 24, `make signoff` in one command from a clean
+Release 1.1 (commit `7130ab1`) stays signed off. Run 24, `make signoff` in one command from a clean
 checkout of `7130ab1` (1 hour 56 minutes on twelve flow threads), rebuilt it from synthesis to GDS and
 views and ended with `SIGNOFF PASS` for `nakara_cir` in `func` and `shift` at every corner, 28 checks
 passed and none open, and every check of `make own-checks` passed. It takes 58.2 mW on the bench workload
@@ -54,46 +56,52 @@ repairs and the tie cells are added.
 
 ## Targets and results
 
-The ECO column is run 26, the ECO of release 1.2 on the development build, with its sign-off of
-`nakara_cir_eco` (every check passed but `record`) and its own checks; the release run will replace it.
-Release 1.1's figures are from run 24, its `make signoff` at `7130ab1`, and from that run's own checks
-(run 22's build, signed off again at `7130ab1`, gave the same figures);
+Release 1.2's figures are from run 28, its `make signoff` at `37db607`, with the sign-off of
+`nakara_cir_eco` and that level's own checks. Release 1.1's figures are from run 24, its `make signoff` at
+`7130ab1`, and from that run's own checks (run 22's build, signed off again at `7130ab1`, and run 28's
+rebuild gave the same figures), except the path groups, which come from run 28's own checks with
+`fold_data` among the starts of `unpermute_to_port`;
 release 1.0's from run 12, its `make signoff` at `11f8d70` (run 11, built from `e6054e3` with the same
 design, constraints and flow files, gave the same figures). Bench figures come from sign-off's bench check
 on the `workload` run.
 
-| Target | Specification | Release 1.2 ECO, run 26 (development build) | Release 1.1, run 24 | Release 1.0, run 12 |
+| Target | Specification | Release 1.2, run 28 | Release 1.1, run 24 | Release 1.0, run 12 |
 |---|---|---|---|---|
-| Main clock, slow corner, 5% OCV, 0.24 ns uncertainty | 7.011 ns, setup WNS >= 0 | +0.092 ns | +0.122 ns | +0.079 ns |
-| Setup, typical and fast corners; `shift` mode | >= 0 | +1.487 and +2.120 ns; `shift` +4.537 ns slow | +1.481 and +2.113 ns; `shift` +4.537 ns slow | +1.338 and +2.007 ns; `shift` +4.628 ns slow |
-| Hold, every corner and mode | >= 0 | +0.038 ns fast, +0.086 typical, +0.101 slow | +0.052 ns fast, +0.090 typical, +0.094 slow | +0.026 ns fast, +0.096 typical, +0.181 slow |
-| Port skew on `clk` | <= 0.5 ns | 0.303 ns at the slow corner | 0.291 ns at the slow corner | 0.247 ns |
+| Main clock, slow corner, 5% OCV, 0.24 ns uncertainty | 7.011 ns, setup WNS >= 0 | +0.085 ns | +0.122 ns | +0.079 ns |
+| Setup, typical and fast corners; `shift` mode | >= 0 | +1.382 and +2.034 ns; `shift` +3.108 ns slow | +1.481 and +2.113 ns; `shift` +4.537 ns slow | +1.338 and +2.007 ns; `shift` +4.628 ns slow |
+| Hold, every corner and mode | >= 0 | +0.038 ns fast, +0.076 typical, +0.090 slow | +0.052 ns fast, +0.090 typical, +0.094 slow | +0.026 ns fast, +0.096 typical, +0.181 slow |
+| Port skew on `clk` | <= 0.5 ns | 0.300 ns at the slow corner | 0.291 ns at the slow corner | 0.247 ns |
 | Clock-pin slew, typical corner | <= 150 ps | 112.9 ps | 112.3 ps | 90.5 ps (419 ps in run 06) |
 | Slew and capacitance limits | none over | none over at any corner | none over at any corner | none over (run 09: 3 capacitance pins) |
 | Flow against sign-off, 20 worst endpoints | within 5% of each path's delay | 0.00% on all 20 | 0.00% on all 20 | 0.00% on all 20 |
-| Timing models against the flat block, port paths | within 0.020 ns | at most 1.3 ps, both corners | at most 1.3 ps, both corners | at most 1.3 ps, both corners |
-| Four path groups, slow corner, setup | >= 0 | sram_to_unpermute +1.667, unpermute_to_port +0.652, fold +0.177, correlator +0.092 ns | sram_to_unpermute +1.662, unpermute_to_port +0.631, fold +0.201, correlator +0.122 ns | +1.578, +0.872, +0.831, +0.079 ns |
+| Timing models against the flat block, port paths | within 0.020 ns | at most 1.4 ps, both corners | at most 1.3 ps, both corners | at most 1.3 ps, both corners |
+| Four path groups, slow corner, setup | >= 0 | sram_to_unpermute +1.669, unpermute_to_port +0.219, fold +0.151, correlator +0.085 ns | sram_to_unpermute +1.662, unpermute_to_port +0.226, fold +0.201, correlator +0.122 ns (run 28's rebuild) | +1.578, +0.872, +0.831, +0.079 ns |
 | Static IR drop | < 3% per rail | 0.203% (2.44 mV), the same feed points | 0.203% (2.44 mV), feed points at the assumed chip TopMetal2 crossings | 0.182% (2.19 mV) |
-| Power, bench workload, typical corner | at most 63.0 mW from release 1.1 | 58.3 mW, run 26 (clock 9.7, banks 21.4, registers 16.6, other logic 10.5) | 58.2 mW, run 24 at `7130ab1` (clock 9.7, banks 21.4, registers 16.6, other logic 10.5) | 74.2 mW, run 12 at `11f8d70` (clock 22.9, banks 21.4, registers 17.6, other logic 12.3) |
+| Power, bench workload, typical corner | at most 63.0 mW from release 1.1 | 58.3 mW, run 28 at `37db607` (clock 9.7, banks 21.4, registers 16.6, other logic 10.5) | 58.2 mW, run 24 at `7130ab1` (clock 9.7, banks 21.4, registers 16.6, other logic 10.5) | 74.2 mW, run 12 at `11f8d70` (clock 22.9, banks 21.4, registers 17.6, other logic 12.3) |
 | DRC (kit deck, main rules), LVS, antennas | clean | 0 DRC markers, LVS clean, antennas clean | 0 DRC markers, LVS clean, antennas clean | the same |
 | Global and detailed route | no overflow, no violations | 0 violations after the ECO's routing of its changed nets | 0 overflow; 0 violations after the two repair rounds | 0 overflow; 0 violations |
-| Bank clock lead over the mean register, slow corner | 1.2 ns planned | 1.684 ns (0.679 ns fast) | 1.677 ns (listed below) | 1.457 ns (listed below) |
-| Sweep of 1,016 lags | <= 14,262 cycles | 8,212 cycles | 8,212 cycles | 8,212 cycles |
+| Bank clock lead over the mean register, slow corner | 1.2 ns planned | 1.682 ns (0.678 ns fast) | 1.677 ns (listed below) | 1.457 ns (listed below) |
+| Sweep of 1,016 lags | <= 14,262 cycles | 8,211 cycles | 8,212 cycles | 8,212 cycles |
 | Fold rate | >= 998.4 MS/s | 998.43 MS/s | 998.43 MS/s | 998.43 MS/s |
 | Result latency | <= 5 cycles | 5 cycles, every state (bench) | 5 cycles, every state (bench, `d8f2862`; the locked bench passes on 1.1) | 5 cycles, every state |
 | Starting utilization (core less keep-out) | 46% | release 1.1's floorplan | 46.1% in the frozen outline | 46.0% |
 | Utilization of the whole core, routed | (reported) | 46.5% | 46.3% | 47.9% |
 | Outline | 1.25:1 less a 22% x 28% north-east keep-out | as 1.1 | 2101.92 x 1682.10 um, keep-out 462.72 x 472.50 um, as 1.0 | the same |
-| Size | about 33,000 cells (limit 66,000) | 40,983 logic cells (the copy's synthesis) | 40,393 logic cells | 39,860 logic cells (LAG_ROWS = 2) |
+| Size | about 33,000 cells (limit 66,000) | 41,073 logic cells (the copy's synthesis) | 40,393 logic cells | 39,860 logic cells (LAG_ROWS = 2) |
 | Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
 | Coverage | 90% of lines and branches | 99.7% lines, 97.3% branches | 99.7% lines, 97.3% branches | 100% lines, 99.6% branches |
 
 ## Release 1.2
 
-Release 1.2 is release 1.1 with status bit 164, results saturated, added by a functional ECO. The bit
-tells whether the result shift and saturation clamped R_I or R_Q of any lag that the frame's sweep wrote.
-It reads 0 until `res_done` rises, and holds the frame's value until the next accepted start or `rst_n`
-(interface specification, Status word). No port, pin, budget, ring bit or other status field changes.
+Release 1.2 is release 1.1 with status bit 164, results saturated, added by a functional ECO, and with two
+outcomes at the ports mended in the same ECO. The bit tells whether the result shift and saturation
+clamped R_I or R_Q of any lag that the frame's sweep wrote. It reads 0 until `res_done` rises, and holds
+the frame's value until the next accepted start or `rst_n` (interface specification, Status word). An
+`sfd_found` sampled in wait, or at the last edge of the drain, now starts the sweep at that edge, so an
+`sfd_sync` one edge later is judged in sweep, and a sweep takes exactly 126 ceil(127/G) + 147 cycles from
+the edge at which it starts (specification, Correlator). A `ring_load` while the ring domain is in reset
+is ignored, so the hold register keeps its value (interface specification, Requests that meet). No port,
+pin, budget or ring bit changes.
 
 `rtl/`, `model/`, `tb/`, `tests/cases/` and `constraints/` stay at release 1.1's content, and so does the
 flow that builds release 1.1's database, so make still rebuilds that database. The ECO is built on it in
@@ -102,8 +110,8 @@ these steps, which `make signoff` runs after release 1.1's build:
 | Step | Command | What it does |
 |---|---|---|
 | Patched copy | `make eco-copy` | applies `eco/rtl.patch`, `eco/model.patch` and `eco/tb.patch` to a copy of `rtl/`, `model/`, `tb/` and the case generator in `build/eco/src`, and writes the patched bench's cases there |
-| Synthesis of the copy | `make eco-synth`, `make eco-estimate` | the flow's own synthesis of the copy; it has 539 cells more than release 1.1's, the ECO's estimate, which sets the `cells_added` goal at 1,078 |
-| ECO stage | `make eco-route` | `eco/eco_insert.tcl`, `eco/eco_extract.tcl`, `eco/eco_repair.tcl` and `eco/eco_antenna.tcl` on release 1.1's final routed database, then the flow's finish and GDS in the variant `flag` |
+| Synthesis of the copy | `make eco-synth`, `make eco-estimate` | the flow's own synthesis of the copy; it has 575 cells more than release 1.1's, the ECO's estimate, which sets the `cells_added` goal at 1,150 |
+| ECO stage | `make eco-route` | `eco/eco_insert.tcl` (with `eco/eco_mend.tcl`), `eco/eco_extract.tcl`, `eco/eco_repair.tcl` and `eco/eco_antenna.tcl` on release 1.1's final routed database, then the flow's finish and GDS in the variant `flag` |
 | Views | `make eco-views` | the hand-off views of the ECO database in `build/eco/views`, with their manifest |
 | Own checks | `make eco-own-checks` | the own checks of the ECO level, on its netlist, database, chain report and sign-off run, and on the patched RTL and bench |
 | Sign-off | `signoff run signoff/nakara_cir_eco.toml` | the same limits as `nakara_cir`, a `[frozen]` table on release 1.1's database and the ECO's goals |
@@ -116,53 +124,66 @@ buffers, as the flow's floorplan does. Each release 1.1 net that the cone reads 
 its register. The register is an `sg13g2_sdfrbpq_1` on an ungated leaf of `clk`, stitched into scan chain 3,
 and the stage writes the chain report with it. Three new gates (`sg13g2_nor2b_1`, `sg13g2_and2_1`,
 `sg13g2_a21o_1`) beside the register of `res_data[164]` OR the status term `status_stage[3] &&
-!memory_stage[3] && res_done && results_saturated` into its input, whose release 1.1 driver stays. New cells go on sites that held fill cells,
-nearest the point where their nets pull them, and every release 1.1 cell keeps its master and place. After
-routing, the drive repair puts an `sg13g2_buf_8` beside the driver of each new net within the slew or
-capacitance margins on the extracted wires, and diodes on fill take the antenna violations. Only nets
-whose pins changed are routed again, though the router rips up some neighbours of the new wires.
+!memory_stage[3] && res_done && results_saturated` into its input, whose release 1.1 driver stays.
 
-Run 26, on the development build, against release 1.1's run 24, from `eco/eco_table.py` on the two
-sign-off reports and routed path group reports (`runs/26_eco_table.txt`):
+The mends are in `eco/rtl.patch` as well. In `cir_control` the drain-to-sweep and wait-to-sweep transitions
+read `found_recorded || sfd_found`, and in `cir_ring` every use of `ring_load` reads `ring_load &&
+ring_rst_n`, the ring's synchronized reset. `eco/eco_mend.tcl` follows each load of `found_recorded`
+through buffers and inverters to the registers that it reaches. Loads that reach only the state logic move
+to a new `sg13g2_or2_1` of `found_recorded` and `sfd_found` (an `sg13g2_nor2_1` on an inverted branch), and
+the loads of the record's own input and of the stop rule keep the register. A new `sg13g2_buf_8` beside
+`sfd_found`'s input buffer drives the new gates and the release 1.1 load. `ring_load`'s input buffer drives
+a new `sg13g2_and2_1` with the nearest branch of `ring_rst_sync_n`, which takes all of its former loads.
+Sign-off's equivalence check proves the result against the copy's synthesis.
 
-| Figure | Release 1.1, run 24 | ECO, run 26 |
+New cells go on sites that held fill cells, nearest the point where their nets pull them, and every
+release 1.1 cell keeps its master and place. After routing, the drive repair puts an `sg13g2_buf_8` beside
+the driver of each new net within the slew or capacitance margins on the extracted wires, or with more
+than 0.5 ns of slew, and diodes on fill take the antenna violations. Only nets whose pins changed are
+routed again, though the router rips up some neighbours of the new wires.
+
+Run 28 against release 1.1's sign-off in the same run, from `eco/eco_table.py` on the two sign-off
+reports and routed path group reports (`runs/28_eco_table.txt`):
+
+| Figure | Release 1.1 | ECO |
 |---|---|---|
-| cells added | - | 765 |
-| cells removed | - | 0 |
-| cells resized | - | 0 |
-| cells moved | - | 0 |
-| nets rerouted | - | 1273 |
-| setup slack func slow (ns) | +0.122 | +0.092 |
-| setup slack func typ (ns) | +1.481 | +1.487 |
-| setup slack func fast (ns) | +2.113 | +2.120 |
-| hold slack func slow (ns) | +0.094 | +0.101 |
-| hold slack func typ (ns) | +0.090 | +0.086 |
-| hold slack func fast (ns) | +0.052 | +0.038 |
-| setup slack shift slow (ns) | +4.537 | +4.537 |
+| cells added | - | 775 |
+| cells removed, resized, moved | - | 0 |
+| nets rerouted | - | 1292 |
+| setup slack func slow, typ, fast (ns) | +0.122, +1.481, +2.113 | +0.085, +1.382, +2.034 |
+| hold slack func slow, typ, fast (ns) | +0.094, +0.090, +0.052 | +0.090, +0.076, +0.038 |
+| setup slack shift slow (ns) | +4.537 | +3.108 |
 | hold slack shift fast (ns) | +0.052 | +0.038 |
-| sram_to_unpermute setup slow (ns) | +1.662 | +1.667 |
-| unpermute_to_port setup slow (ns) | +0.631 | +0.652 |
-| fold setup slow (ns) | +0.201 | +0.177 |
-| correlator setup slow (ns) | +0.122 | +0.092 |
-| sram_to_unpermute hold fast (ns) | +0.918 | +0.918 |
-| unpermute_to_port hold fast (ns) | +0.297 | +0.304 |
-| fold hold fast (ns) | +0.059 | +0.059 |
-| correlator hold fast (ns) | +0.052 | +0.043 |
-| power (mW) | 58.231 | 58.282 |
-| clock power (mW) | 9.709 | 9.723 |
+| sram_to_unpermute setup slow, hold fast (ns) | +1.662, +0.918 | +1.669, +0.917 |
+| unpermute_to_port setup slow, hold fast (ns) | +0.226, +0.297 | +0.219, +0.303 |
+| fold setup slow, hold fast (ns) | +0.201, +0.059 | +0.151, +0.059 |
+| correlator setup slow, hold fast (ns) | +0.122, +0.052 | +0.085, +0.043 |
+| power (mW) | 58.231 | 58.292 |
+| clock power (mW) | 9.709 | 9.724 |
 
-Sign-off's frozen check counts no fill cell. The ECO took out 1,844 of release 1.1's fill cells at its new
-cells' sites and added 225 one-site fill cells where a new cell covered half of a two-site one (run 26's
-final database against its start).
+The groups of this table start `unpermute_to_port` at `fold_data` as well, whose register gates every
+`lane_read_data` bit into the unpermute; the grouping before it gave release 1.1 +0.631 ns there. Sign-off's
+frozen check counts no fill cell. The ECO took out 1,847 of release 1.1's fill cells at its new cells'
+sites and added 318 one-site fill cells where a new cell covered half of a two-site one (run 28's ECO
+stage report).
 
-The hand-off views of release 1.2 are those that `make eco-views` writes to `build/eco/views` from the
-ECO database: GDS, LEF, netlist, slow and fast SPEF and Liberty, the `func` and `shift` SDC and the pin
-order, with a manifest that names the commit, the run and the database relative to the checkout. Run 26's
-views are from the development build and are not the release's.
+The hand-off views of release 1.2 are those that `make signoff` writes to `build/eco/views` from
+`37db607`: GDS, LEF, netlist, slow and fast SPEF and Liberty, the `func` and `shift` SDC and the pin order,
+with a manifest that names the commit, the run and the database relative to the checkout
+(`runs/manifest_1.2.txt`). To rebuild release 1.2, check out `37db607` in a fresh clone, link `build/` to an
+empty folder and run `make signoff`.
 
-Run 25 failed setup by 7.1 ns and electrical, on long wires from small drivers, and decided the present
-ECO stage (run record "Run 25: the ECO's first routed database"). Run 26's record is "Run 26: the ECO on
-the development build".
+Its runs:
+
+| Run | Commit | Result |
+|---|---|---|
+| 25 | development working tree | `SIGNOFF FAIL` of `nakara_cir_eco` on slack (-7.120 ns), electrical, frozen and record: the flag alone, new cells pulled away from their registers |
+| 26 | development working tree | the flag alone on the development build: 30 passed, failed only record |
+| 27 | `3426219`, then the two commits after it | the flag and the mends on a development build, three tries: slack -0.436 ns (a weak fanout buffer on the shift mask), -0.024 ns (`sfd_found`'s input buffer), then 30 passed, failed only record |
+| 28 | `37db607` | `make signoff` in one command from a clean checkout: `SIGNOFF PASS` for `nakara_cir` (29 passed) and `nakara_cir_eco` (30 passed), every own check of both levels passing |
+
+The records are "Run 25: the ECO's first routed database", "Run 26: the ECO on the development build",
+"Run 27: the mends in the ECO, on a development build" and "Run 28: release 1.2 in one command".
 
 ## Release 1.1
 
@@ -225,7 +246,7 @@ unconstrained endpoints, constraints that match nothing, illegal macros, unconne
 floorplan and scan check), and `signoff run --early` on the placed database. For the ECO level it makes the
 patched copy and runs `signoff run signoff/nakara_cir_eco.toml --only lock,design,bench`, the same with
 `mutants`, the flag mutant test `tests/flag_mutants.sh`, the copy's synthesis and `signoff run --early` on
-its netlist. It takes 15 to 18 minutes on a clean clone (15 minutes 9 seconds at `80d37fd`).
+its netlist. It takes 11 to 18 minutes on a clean clone (10 minutes 59 seconds at `3426219`).
 
 | Command | What it does |
 |---|---|
@@ -253,7 +274,7 @@ its netlist. It takes 15 to 18 minutes on a clean clone (15 minutes 9 seconds at
 | `make eco-views`, `make eco-own-checks` | the ECO database's hand-off views in `build/eco/views`, and the own checks of the ECO level |
 | `bash tests/flag_mutants.sh` | the mutants of the flag's logic on the patched bench (also in CI) |
 | `make signoff-full` | release 1.1's rebuild from synthesis to GDS and views, `signoff run signoff/nakara_cir.toml --record` and the own checks (2 hours 36 minutes on eight flow threads for release 1.0, run 12; about 2 hours 25 minutes on twelve for run 22, 1 hour 56 minutes for run 24) |
-| `make signoff` | both levels (`scripts/signoff_levels.sh`): release 1.1's rebuild to its views, then the ECO's copy, synthesis, stages and views, each level's `signoff run --record` and own checks, release 1.1's sign-off beside the ECO's build; not yet run in one piece |
+| `make signoff` | both levels (`scripts/signoff_levels.sh`): release 1.1's rebuild to its views, then the ECO's copy, synthesis, stages and views, each level's `signoff run --record` and own checks, release 1.1's sign-off beside the ECO's build (94 minutes 51 seconds in run 28) |
 
 ## Layout of the repository
 
@@ -272,26 +293,33 @@ its netlist. It takes 15 to 18 minutes on a clean clone (15 minutes 9 seconds at
 
 ## Open items
 
-Neither release has an open sign-off item (`signoff/pending` is empty). Release 1.2 is not signed off,
-because its release run has not been made. What else stays:
+No release has an open sign-off item (`signoff/pending` is empty). What else stays:
 
-- Release 1.2's release run: one `make signoff` from a clean checkout at the release commit, with
-  `--record` for both levels, then `make eco-views`. The two-level `make signoff` has not been run in one
-  piece; its steps ran separately in runs 24 (release 1.1) and 26 (the ECO). That run also shows whether the
-  rebuilt base's GDS hash equals the one in `runs/manifest_1.1.txt`.
-- The ECO costs 0.030 ns of setup at the slow corner (correlator group +0.092 ns against +0.122 ns in
-  release 1.1), 0.024 ns in the fold group, and 0.014 ns of hold at the fast corner, on paths whose share of
-  added load and of rerouted neighbouring wires has not been separated. Every group stays above 0. The
-  ECO's routing reroutes 1,273 nets, about 370 more than the ECO adds or changes the pins of, because the
+- The ECO costs 0.037 ns of setup at the slow corner (correlator group +0.085 ns against +0.122 ns in
+  release 1.1), 0.050 ns in the fold group, and 0.014 ns of hold at the fast corner, on paths whose share
+  of added load and of rerouted neighbouring wires has not been separated. `shift` setup at the slow
+  corner falls from +4.537 to +3.108 ns, a path that has not been read. Every group stays above 0. The
+  ECO's routing reroutes 1,292 nets, about 360 more than the ECO adds or changes the pins of, because the
   router rips up neighbours of the new wires.
+- The correlation of run 28 reads +0.002 ns at `u_control.res_done`, on the path from `sfd_found` through
+  the new OR gate, with `constraints/nakara_cir.sdc` alone, where sign-off's slack check reads at least
+  +0.085 ns on every endpoint. The cause of the difference has not been traced.
+- The rebuilt release 1.1 views of run 28 have run 24's checksums for LEF, netlist, Liberty, SDC and pin
+  order. The GDS and SPEF checksums differ by their time stamps, and run 24's files were not at hand to
+  compare their contents.
 - The copy's synthesis maps each clamp detect to 34 cells, against the ten that the plan reckoned, so the
-  flag's modules hold 570 cells. The estimate is 539 cells, because the rest of the copy synthesizes to 31
-  cells fewer than release 1.1's netlist.
+  flag's modules hold 570 cells. The estimate is 575 cells, because the rest of the copy synthesizes to 5
+  cells more than release 1.1's netlist.
 - Two flag mutants cannot be caught and are listed in `tests/flag_mutants.sh`: the flag qualified by
   `select_active` instead of `select_write` (idle rows of the last pass repeat written words), and the
   flag's reset value inverted (the flag is cleared at the start that every sweep needs and masked by
   `res_done` until that sweep ends). A mask bit of the shared shift mask set or cleared one shift step
-  off is not caught at every shift (specification, Verification).
+  off is not caught at every shift (specification, Verification). A mutant that sets `load_refused` from
+  `ring_load` instead of the qualified load cannot be caught, because the flag's register is held in reset
+  whenever the two differ.
+- `ring_load_reset` reaches the loads at `ring_clk` edges 1 and 2 after the ring reset only with `clk` slowed
+  to 100 ns around the release of `rst_n`, because at its stated period `clk` edges 3 to 6 span 21 ns. The
+  mends were not simulated in `scan_mode`.
 
 - The bank clock branch leads the mean register by 1.677 ns at the slow corner after routing in release
   1.1 (runs 22 and 24), by 1.457 ns in release 1.0 (runs 11 and 12), where 1.2 ns was planned. Hold at the banks
