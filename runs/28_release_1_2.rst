@@ -108,8 +108,11 @@ The routed path groups of the ECO (``final_report``, slow corner, setup): ``sram
 the flat block by at most 1.4 ps on the port paths. The correlation's worst endpoint is
 ``u_control.res_done``, at +0.002 ns with both sign-off's and the flow's parasitics, on the path from
 ``sfd_found`` through the new OR gate, where sign-off's own slack check reads at least +0.085 ns on every
-endpoint. The correlation times the ports with ``constraints/nakara_cir.sdc`` alone, and the cause of the
-difference has not been traced.
+endpoint. The correlation reads the SDC before the SPEF, so ``at_mean_arrival`` picks its reference
+register on unextracted wires. Its port delays count from ``u_config.active[148]``'s clock at 3.974 ns,
+where sign-off's effective SDC names ``g_bank[2].read_word[31]``, whose clock arrives at 3.750 ns on the
+same tree (run 27's second try), so every input path starts 0.22 ns later in the correlation. The
+correlation's check, sign-off's SPEF against the flow's in that one session, is not affected.
 
 Against release 1.1 (``runs/28_eco_table.txt``, from ``eco/eco_table.py`` on the two levels' sign-off
 reports and routed path group reports of this run):
