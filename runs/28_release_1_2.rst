@@ -110,9 +110,9 @@ the flat block by at most 1.4 ps on the port paths. The correlation's worst endp
 ``sfd_found`` through the new OR gate, where sign-off's own slack check reads at least +0.085 ns on every
 endpoint. The correlation reads the SDC before the SPEF, so ``at_mean_arrival`` picks its reference
 register on unextracted wires. Its port delays count from ``u_config.active[148]``'s clock at 3.974 ns,
-where sign-off's effective SDC names ``g_bank[2].read_word[31]``, whose clock arrives at 3.750 ns on the
-same tree (run 27's second try), so every input path starts 0.22 ns later in the correlation. The
-correlation's check, sign-off's SPEF against the flow's in that one session, is not affected.
+where sign-off's effective SDC names ``g_bank[2].read_word[31]``. The same session with the SPEF read
+first picks that register, whose clock arrives at 3.726 ns, and reads +0.251 ns at ``u_control.res_done``.
+The correlation's check, sign-off's SPEF against the flow's in one session, is not affected.
 
 Against release 1.1 (``runs/28_eco_table.txt``, from ``eco/eco_table.py`` on the two levels' sign-off
 reports and routed path group reports of this run):

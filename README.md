@@ -304,9 +304,9 @@ No release has an open sign-off item (`signoff/pending` is empty). What else sta
 - The correlation of run 28 reads +0.002 ns at `u_control.res_done`, on the path from `sfd_found` through
   the new OR gate, where sign-off's slack check reads at least +0.085 ns on every endpoint. The
   correlation reads the SDC before the SPEF, so `at_mean_arrival` picks its reference register on
-  unextracted wires: the port delays count from `u_config.active[148]`'s clock, at 3.974 ns, against
-  `g_bank[2].read_word[31]`'s in sign-off's session, at 3.750 ns (run 27's second try, same clock tree).
-  Every input path therefore starts 0.22 ns later in the correlation than in sign-off.
+  unextracted wires: the port delays count from `u_config.active[148]`'s clock, at 3.974 ns, where
+  sign-off's session names `g_bank[2].read_word[31]`. With the SPEF read first, the same session picks
+  that register (3.726 ns) and reads +0.251 ns at `u_control.res_done`.
 - The rebuilt release 1.1 views of run 28 have run 24's checksums for LEF, netlist, Liberty, SDC and pin
   order. The GDS and SPEF checksums differ by their time stamps, and run 24's files were not at hand to
   compare their contents.
