@@ -76,6 +76,9 @@ export CIR_KEEPOUT = 0.22 0.28
 export CIR_CORE_MARGIN = 9.6 11.34
 export CIR_MACRO_HALO = 20
 export CIR_CENTER_GAP = 200
+# Space between the bar's lower and upper rows (um), rounded up to whole rows. The banks'
+# upper edges face each other there, and their own N-well and Metal2 need it.
+export CIR_BANK_SPACE = 1
 
 # Share tie cells in floorplan.tcl instead of giving every load its own
 export CIR_TIE_FANOUT = 8

@@ -40,13 +40,20 @@ set gap [expr {round($::env(CIR_CENTER_GAP) * $dbu)}]
 set bar_west [snap [expr {$center_x - $gap / 2 - $width}] [$core xMin] $site_width]
 set bar_east [expr {[snap [expr {$center_x + $gap / 2}] [$core xMin] $site_width] + $site_width}]
 set north [expr {[$core yMax] - $height}]
+
+# Leave a space between the bar's two rows, whose upper edges face each other. Each bank's
+# N-well reaches its upper edge and its Metal2 comes within 0.03 um of it, so two banks
+# back to back break the kit's NW.b (0.62 um) and M2.b (0.21 um). The space is a whole
+# number of rows.
+set bar_space [expr {int(ceil($::env(CIR_BANK_SPACE) * $dbu / double($row_height))) * $row_height}]
+set upper [expr {$center_y + $bar_space}]
 set places [list \
   0 [list [$core xMin] [$core yMin] MX] \
   1 [list [expr {[$core xMin] + $width}] [$core yMin] MX] \
   2 [list $bar_west [expr {$center_y - $height}] R0] \
   3 [list $bar_east [expr {$center_y - $height}] R0] \
-  4 [list $bar_west $center_y MX] \
-  5 [list $bar_east $center_y MX] \
+  4 [list $bar_west $upper MX] \
+  5 [list $bar_east $upper MX] \
   6 [list [$core xMin] $north R0] \
   7 [list [expr {[$core xMin] + $width}] $north R0]]
 dict for {index place} $places {

@@ -670,10 +670,16 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
 
+# Antenna diodes at the banks' inputs and at the gates that their outputs drive, ahead of the
+# repair, which then sees their load
+source [file join [file dirname [info script]] sram_diodes.tcl]
+sram_diodes_insert $block
+
 # Repair setup and hold on the tree
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 puts "post_cts: after repair"
 report_worst_slack -max -digits 3

@@ -304,8 +304,13 @@ if {[lsort -integer [dict keys $banks]] ne {0 1 2 3 4 5 6 7}} {
   foreach {lower upper} {2 4 3 5} {
     lassign [dict get $box $lower] x0 y0 x1 y1
     lassign [dict get $box $upper] u0 v0 u1 v1
-    if {$x0 != $u0 || $y1 != $v0} {
-      lappend problems "banks $lower and $upper are not back to back"
+    # The upper edges face each other across a whole number of rows, at least the kit's
+    # N-well space of 0.62 um, since each bank's N-well reaches its upper edge
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set space [expr {$v0 - $y1}]
+    if {$x0 != $u0 || $space < round(0.62 * $dbu) || $space % $row_height != 0} {
+      lappend problems [format "banks %d and %d are %.2f um apart, not a whole number of rows of at least 0.62 um" \
+        $lower $upper [um $space]]
     }
     if {abs($y1 - $middle) > 2 * [[[lindex [$block getRows] 0] getSite] getHeight]} {
       lappend problems [format "banks %d and %d meet at %.2f um, not at mid-height %.2f um" $lower $upper [um $y1] [um $middle]]
