@@ -674,6 +674,7 @@ report_tns -digits 3
 # repair, which then sees their load
 source [file join [file dirname [info script]] sram_diodes.tcl]
 sram_diodes_insert $block
+estimate_parasitics -placement
 
 # Repair setup and hold on the tree
 repair_timing_helper
