@@ -629,7 +629,7 @@ them:
      - R0
    * - center bar, upper
      - 4, 5
-     - lower edge on the die's center line
+     - lower edge one row (3.78 um) above the die's center line
      - north band
      - MX
    * - center bar, lower
@@ -645,7 +645,9 @@ them:
 
 The center line is the die's mid-height rounded down to the row grid. The bar is split into a west column
 (banks 2 and 4) and an east column (banks 3 and 5) by a gap of 200 um, plus site rounding, centered on the
-die. Every bank has a halo of 20 um, in which the rows are cut, so no cell sits there. Each pin edge faces
+die. The bar's two rows face each other with their upper edges, where each bank's own N-well reaches the edge
+and its Metal2 comes within 0.03 um of it, so the kit's NW.b and M2.b need the row of space between them.
+Every bank has a halo of 20 um, in which the rows are cut, so no cell sits there. Each pin edge faces
 an open band, and no pin channel is needed. No region holds any logic, and the timing-driven placer puts
 every cell. In run 09 it put the input and the rotator lanes at the west end, the permute west of the gap,
 and the lag rows, the broadcast register, the unpermute selects and the result port at the east end, below
@@ -700,11 +702,11 @@ below come from its synthesis and floorplan, except the last row.
    * - Keep-out, width x height
      - 462.72 x 472.50 um, from (1639.20, 1209.60) um to the north-east corner
    * - Bank rows, lower edges
-     - south 11.34 um, bar 702.19 and 839.16 um, north 1533.79 um
+     - south 11.34 um, bar 702.19 and 839.16 um (842.94 um since the row of space in the bar), north 1533.79 um
    * - Bar columns, west edges
      - 247.68 and 1151.04 um (gap 200.53 um)
    * - Bands between the macro edges
-     - south 553.88 um, north 557.66 um
+     - south 553.88 um, north 557.66 um (553.88 um since the row of space)
    * - North-row clearance to the keep-out
      - 223.94 um
    * - Utilization outside the keep-out (own check)

@@ -18,7 +18,7 @@ ECO_HANDOFF = $(MAKE) --no-print-directory -f $(ECO_PROJECT)/flow/handoff.mk \
   VIEWS=$(ECO_VIEWS) OWN_REPORTS=$(ECO_OWN_REPORTS) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) VIEWS_COMMAND='make eco-views'
 
 ECO_OWN_CHECKS = $(addprefix eco-,scan-shift clock-report pin-order final-report correlate model-check \
-  check-floorplan keepout-gds power-table gate-activity)
+  check-floorplan keepout-gds power-table gate-activity bank-edges antenna-strict)
 
 .PHONY: eco-views eco-own-checks $(ECO_OWN_CHECKS)
 
@@ -26,7 +26,7 @@ eco-views:
 	$(ECO_HANDOFF) views
 
 # Checks that release 1.1's rules run unchanged
-ECO_HANDOFF_CHECKS = clock-report pin-order final-report correlate model-check power-table
+ECO_HANDOFF_CHECKS = clock-report pin-order final-report correlate model-check power-table bank-edges antenna-strict
 
 $(addprefix eco-,$(ECO_HANDOFF_CHECKS)): eco-%:
 	$(ECO_HANDOFF) $*

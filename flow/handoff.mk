@@ -20,7 +20,7 @@ ABSTRACT_DONE = $(VIEWS)/work/abstract.done
 SPEF_ENV = SLOW_SPEF=$(VIEWS)/nakara_cir_slow.spef FAST_SPEF=$(VIEWS)/nakara_cir_fast.spef
 
 .PHONY: views own-checks signoff-full scan-shift clock-report pin-order final-report correlate model-check keepout-gds \
-  power-table gate-activity power-phases gate-placement
+  power-table gate-activity power-phases gate-placement bank-edges antenna-strict
 
 # Name of the run that the views belong to, and the command that wrote them, for the manifest
 VIEWS_RUN ?= unnamed
@@ -157,10 +157,23 @@ keepout-gds: $(FINAL_GDS) $(FINAL_ODB) $(FLOW_ENV)
 	  $(HANDOFF_OPENROAD) $(FLOW_PROJECT)/scripts/keepout_box.tcl
 	"$${PYTHON_EXE:?is not set}" $(FLOW_PROJECT)/scripts/check_keepout_gds.py $(FINAL_GDS) $(OWN_REPORTS)/keepout_box.txt
 
+# Kit rules in a ring round each bank, with the banks' own layout, which sign-off's drc reads
+# as black boxes: the main tables and the extra rules (about 11 minutes on 4 processes)
+BANK_CELL = RM_IHPSG13_2P_256x32_c2_bm_bist
+bank-edges: $(FINAL_GDS)
+	"$${PYTHON_EXE:?is not set}" $(FLOW_PROJECT)/scripts/check_bank_edges.py $(FINAL_GDS) nakara_cir $(BANK_CELL) \
+	  $(OWN_REPORTS)/bank_edges $(HANDOFF_THREADS)
+
+# Antenna ratios with the banks' own metal and gates, on a stricter copy of the kit's deck
+# (about 15 minutes)
+antenna-strict: $(FINAL_GDS)
+	bash $(FLOW_PROJECT)/scripts/antenna_strict.sh $(FINAL_GDS) nakara_cir $(OWN_REPORTS)/antenna_strict \
+	  $(HANDOFF_THREADS)
+
 # Run every own check, and fail at the end if any failed. The result latency is measured
 # by the testbench, which sign-off runs.
 OWN_CHECKS = scan-shift clock-report pin-order final-report correlate model-check check-floorplan keepout-gds \
-  power-table gate-activity
+  power-table gate-activity bank-edges antenna-strict
 
 own-checks: views
 	@failed=""; \

@@ -293,7 +293,31 @@ its netlist. It takes 11 to 18 minutes on a clean clone (10 minutes 59 seconds a
 
 ## Open items
 
-No release has an open sign-off item (`signoff/pending` is empty). What else stays:
+`signoff/pending` is empty, but the GDS of both levels as built at `0fa373e` (releases 1.1 and 1.2) breaks
+kit rules that sign-off does not see, since its drc reads the banks as black boxes and its antenna check
+does not count the metal inside them:
+
+- Banks 2 and 4, and 3 and 5, stood back to back on the die's center line (839.16 um). Each bank's N-well
+  reaches its upper edge and its Metal2 comes within 0.03 um of it, so the pair breaks NW.b (0.62 um) and
+  M2.b (0.21 um). On a cut of two banks back to back the kit's main and extra decks found 1,034 M2.b and
+  4 NW.b markers; with one row (3.78 um) between them, none. The flow now places banks 4 and 5 one row
+  above the center line (`CIR_BANK_SPACE`), and the floorplan check holds the space.
+- Antenna ratios on the GDS, counting the banks' own metal and gates and only diodes as protection, were
+  over the technology LEF's 200 on bank address inputs: the own check `make antenna-strict` on the
+  release 1.1 GDS built at `0fa373e` found 78 markers, 54 of them above 220 (largest 263.3, on Metal2 at
+  (1065.375, 1587.620) um). The flow now puts an `sg13g2_antennanp` at each bank signal input and at each
+  gate that a bank output drives, after the clock tree (2,720 diodes).
+- Two own checks are new, in both levels' own checks: `make antenna-strict` (the kit's antenna deck, with
+  only diodes protecting, fails above a ratio of 220) and `make bank-edges` (the kit's main tables and
+  extra rules on a 10 um ring either side of every bank edge, cut from the GDS with the banks' layout).
+  `antenna-strict` fails on the GDS built at `0fa373e`, as above.
+- Not yet done: neither level has been rebuilt, signed off and checked with these changes to the end.
+  A rebuild of both levels with them had passed the clock tree (slack after repair +0.099 ns setup,
+  +0.050 ns hold, 54,858 cells placed) and global routing when this record was written; its figures, the
+  two new checks on its GDS, and new views and manifests of both levels are open. `bank-edges` has not
+  yet been seen to finish on the GDS built at `0fa373e`.
+
+What else stays:
 
 - The ECO costs 0.037 ns of setup at the slow corner (correlator group +0.085 ns against +0.122 ns in
   release 1.1), 0.050 ns in the fold group, and 0.014 ns of hold at the fast corner, on paths whose share
