@@ -310,12 +310,13 @@ does not count the metal inside them:
 - Two own checks are new, in both levels' own checks: `make antenna-strict` (the kit's antenna deck, with
   only diodes protecting, fails above a ratio of 220) and `make bank-edges` (the kit's main tables and
   extra rules on a 10 um ring either side of every bank edge, cut from the GDS with the banks' layout).
-  `antenna-strict` fails on the GDS built at `0fa373e`, as above.
+  Both fail on the release 1.1 GDS built at `0fa373e`: `antenna-strict` as above, `bank-edges` with
+  2,068 M2.b and 8 NW.b markers, all on y = 839.16 um (among them (248.070, 839.160) and
+  (664.570, 839.160) um), and no marker of any other rule.
 - Not yet done: neither level has been rebuilt, signed off and checked with these changes to the end.
   A rebuild of both levels with them had passed the clock tree (slack after repair +0.099 ns setup,
   +0.050 ns hold, 54,858 cells placed) and global routing when this record was written; its figures, the
-  two new checks on its GDS, and new views and manifests of both levels are open. `bank-edges` has not
-  yet been seen to finish on the GDS built at `0fa373e`.
+  two new checks on its GDS, and new views and manifests of both levels are open.
 
 What else stays:
 
