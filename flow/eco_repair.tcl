@@ -65,7 +65,31 @@ proc near_limit_nets {count} {
   }
   return $nets
 }
+# Input pins within the stage's slew margin on the extracted wires
+proc near_slew_loads {count} {
+  with_output_to_variable text [list report_check_types -max_slew -max_count $count]
+  set pins {}
+  set listed 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\((VIOLATED|MET)\)} $line -> name limit value]} {
+      continue
+    }
+    incr listed
+    if {$value <= $limit * (1.0 - $::env(SLEW_MARGIN) / 100.0)} {
+      continue
+    }
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 1 && [get_property $pin direction] eq "input"} {
+      dict set pins [get_full_name $pin] $pin
+    }
+  }
+  if {$listed == 0} {
+    error "eco_repair: report_check_types listed no slew pin"
+  }
+  return $pins
+}
 set near [near_limit_nets 2000]
+set far_loads [near_slew_loads 2000]
 puts $::eco_report "[dict size $near] nets within the margins of a slew or capacitance limit on the extracted wires"
 
 set before_pins [net_pins]
@@ -103,6 +127,41 @@ dict for {name timing_net} $near {
   incr buffered
 }
 puts "eco_repair: $buffered nets buffered at their drivers"
+
+# A load that stays within the slew margin on a net that a strong buffer already drives is
+# at the far end of a long wire: a bank input whose net also reaches the bank on the other
+# side of the bar goes round the bar's end (net20839 of run 29 read 0.64 ns at a bank's
+# address pin, against its 0.60 ns limit, from an sg13g2_buf_8). A buffer beside the load
+# takes that load alone, so the long wire ends at the buffer's input instead.
+set split 0
+dict for {name pin} $far_loads {
+  set term [sta::sta_to_db_pin $pin]
+  if {$term eq "NULL"} {
+    continue
+  }
+  set net [$term getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver NULL
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver $other
+    }
+  }
+  # A net buffered at its driver in this round is judged again on the next extraction
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni {sg13g2_buf_8 sg13g2_buf_16} \
+      || [string match "eco_drive_${round}_*" [[$driver getInst] getName]]} {
+    continue
+  }
+  lassign [$term getAvgXY] - x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+    -location [list [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}]] \
+    -buffer_name eco_load_${round}_$split -net_name eco_load_net_${round}_$split
+  puts $::eco_report "buffered $name beside the load, on [$net getName] from [[$driver getInst] getName]"
+  incr split
+}
+puts "eco_repair: $split loads buffered beside themselves"
 
 # Repair timing, and place only what the repair added or resized: every other cell stays
 # where it is. repair_design is not run here: it plans on the placement's Steiner trees, and
