@@ -312,3 +312,12 @@ clocks.
      - not read
      - 0
      - 835,606
+   * - 29 the bank space and bank diodes, stopped after the GDS
+     - release 1.1 at ``d8f3f3d``
+     - ``make signoff`` from a clean checkout, stopped after release 1.1's GDS: one slew violation after six routed repair rounds; ``antenna-strict`` and ``bank-edges`` pass on its GDS
+     - +0.183 (flow, round 6)
+     - 0.000 (flow)
+     - +0.054 fast (flow)
+     - not read
+     - 0
+     - not read
