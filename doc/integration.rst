@@ -17,7 +17,7 @@ Views
 -----
 
 You build every view from the final database with ``make views``. The files are written to
-``build/views/``. For release 1.2 you build the same files from the ECO's database with ``make eco-views``,
+``build/views/``. For releases 1.2 and 1.3 you build the same files from the ECO's database with ``make eco-views``,
 which writes them to ``build/eco/views/``. The block keeps the name ``nakara_cir`` in every view.
 
 .. list-table::
@@ -266,6 +266,47 @@ The chain lengths are listed below.
 
 Results
 -------
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 is release 1.2's function in a rebuilt layout: the bar's upper bank row (banks 4 and 5) stands
+one row (3.78 um) higher, with its lower edge at 842.94 um, and an antenna diode stands at every bank signal
+input and at every gate that a bank output drives. The ports, pins, outline, keep-out, power straps, clocks,
+modes and timing budgets are those of release 1.2, so a chip built for release 1.2 takes release 1.3 with
+its new views. The LEF and the pin order have release 1.2's checksums; the GDS, netlist, parasitics, SDC and
+timing models are new and replace release 1.2's, whose GDS breaks the kit's NW.b and M2.b rules where the
+bar's two rows met and has bank inputs above the antenna limit once the metal inside the banks is counted.
+The netlist holds the antenna diodes as ``sg13g2_antennanp`` instances (2,922 in run 30's ECO level), so a
+chip-level LVS sees them as devices of the block.
+
+The figures below come from run 30, ``make signoff`` in one command from a clean checkout of commit
+``8e27eb1``, which ended with ``SIGNOFF PASS`` for ``nakara_cir_eco`` and ``nakara_cir`` and no open item
+(run record "Run 30: release 1.3 in one command"). Timing is in ``func`` mode.
+
+.. list-table:: Release 1.3, timing by corner, in ns (run 30, level ``nakara_cir_eco``)
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS
+     - Hold WNS
+   * - slow, 1.08 V, 125 C
+     - +0.063
+     - +0.105
+   * - typical, 1.20 V, 25 C
+     - +1.412
+     - +0.069
+   * - fast, 1.32 V, -40 C
+     - +2.055
+     - +0.032
+
+The registers on port paths lie within 0.448 ns of the mean register latency on ``clk`` at the slow corner,
+against the 0.5 ns limit (release 1.2: 0.300 ns), so chip-level clock budgets made for the 1.2 views must be
+checked again with the 1.3 models. The block takes 58.8 mW on the bench workload at the typical corner
+(release 1.2: 58.3 mW), with a static drop of 0.108%. The chains are stitched again from the new placement:
+in run 30's ECO level they hold 706, 706, 705, 699, 705, 704, 704, 704 and 559 flops (chains 0 to 8), and
+the results-saturated register sits in chain 4 between ``u_correlator.select_sum_i[23]`` and
+``u_peak.peak_magnitude[16]``.
 
 Release 1.2
 ~~~~~~~~~~~

@@ -678,7 +678,8 @@ Delivered outline
 ~~~~~~~~~~~~~~~~~
 
 The RTL is frozen at the state of commit ``d8f2862``, the last commit that changed ``rtl/``. The figures
-below come from its synthesis and floorplan, except the last row.
+below come from its synthesis and floorplan, except the last row and the bar's upper bank row and the
+north band, which are those of the floorplan of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -702,11 +703,11 @@ below come from its synthesis and floorplan, except the last row.
    * - Keep-out, width x height
      - 462.72 x 472.50 um, from (1639.20, 1209.60) um to the north-east corner
    * - Bank rows, lower edges
-     - south 11.34 um, bar 702.19 and 839.16 um (842.94 um since the row of space in the bar), north 1533.79 um
+     - south 11.34 um, bar 702.19 and 842.94 um, north 1533.79 um
    * - Bar columns, west edges
      - 247.68 and 1151.04 um (gap 200.53 um)
    * - Bands between the macro edges
-     - south 553.88 um, north 557.66 um (553.88 um since the row of space)
+     - south 553.88 um, north 553.88 um
    * - North-row clearance to the keep-out
      - 223.94 um
    * - Utilization outside the keep-out (own check)

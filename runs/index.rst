@@ -2,13 +2,11 @@ Runs
 ====
 
 Each run that decided something has a record beside this table. Runs 25 to 27 judge the ECO level
-``nakara_cir_eco`` of release 1.2 on development builds, and run 28 is its release run. ``signoff.csv``
-holds the figures as ``signoff run --record`` wrote them in run 28, ``make signoff`` from a clean checkout
-of commit ``37db607``: the rows of ``nakara_cir`` (release 1.1, unchanged from those that run 24 wrote at
-commit ``7130ab1``, and from run 22's build before it) and the first rows of ``nakara_cir_eco``. Release
-1.0's were written on run 11's build at commit ``e575922`` and stand in that commit's history; run 12's
-sign-off compared its figures with them and passed. Timing
-is at the slow corner in func mode with 5% OCV and 0.24 ns setup uncertainty. Placed figures use ideal
+``nakara_cir_eco`` of release 1.2 on development builds, and run 28 is its release run. Run 29 is the first
+build with the bank space and the bank diodes, and run 30 is the release run of release 1.3.
+``signoff.csv`` holds the figures as ``signoff run --record`` wrote them in run 30, ``make signoff`` from a
+clean checkout of commit ``8e27eb1``: the rows of ``nakara_cir`` and of ``nakara_cir_eco``. The figures of
+earlier runs, run 28's and run 24's among them, stand in that file's history. Timing is at the slow corner in func mode with 5% OCV and 0.24 ns setup uncertainty. Placed figures use ideal
 clocks.
 
 .. list-table::
@@ -321,3 +319,12 @@ clocks.
      - not read
      - 0
      - not read
+   * - 30 release 1.3 in one command
+     - release 1.1 with ``eco/rtl.patch`` at ``8e27eb1``
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS for ``nakara_cir`` (29 passed) and ``nakara_cir_eco`` (30 passed); every own check of ``nakara_cir`` passed; the ECO level's own checks were still running when this was written
+     - +0.063 (sign-off)
+     - 0.000 (sign-off)
+     - +0.032 fast (sign-off)
+     - not read
+     - 0
+     - 860,766

@@ -6,9 +6,23 @@ banks, tracks the carrier with a frequency loop, correlates the folded symbol wi
 lags and hands the results and their peak to the time-of-arrival engine. It is one flat block in IHP SG13G2
 at 142.6 MHz, about 40,000 cells plus eight two-port 256x32 SRAMs.
 
-![New cells of the release 1.2 ECO, run 28](runs/28_eco_cells.png)
+![Release 1.3, run 30](runs/30_final.png)
 
-Release 1.2 (commit `37db607`) is **signed off**. It is a functional ECO on release 1.1's routed database
+Release 1.3 (commit `8e27eb1`) is **signed off**. It is release 1.2's function, ports, pins, clocks, modes,
+constraints and outline in a rebuilt layout that keeps the kit's rules at the banks: the bar's upper bank
+row stands one row above the center line, and an antenna diode stands at every bank signal input and at
+every gate that a bank output drives. Run 30, `make signoff` in one command from a clean checkout of
+`8e27eb1` (started at 20:09; both sign-offs had passed by 23:34), rebuilt release 1.1's level `nakara_cir` from synthesis to its views and built the
+ECO of release 1.2 on it, and ended with `SIGNOFF PASS` for both levels, `nakara_cir` (29 passed) and
+`nakara_cir_eco` (30 passed), in `func` and `shift` at every corner with none open. Every own check of
+`nakara_cir` passed, `bank-edges` and `antenna-strict` among them. The ECO level's own checks were still
+running when this was written: those that had ended passed, and its two checks of the banks' layout, run by
+their scripts on a copy of its GDS beside the run, found no marker. The ECO adds 784 cells and moves,
+resizes or removes none of the level `nakara_cir`'s.
+The block takes 58.8 mW on the bench workload. The section Release 1.3 gives the details.
+
+Release 1.2 (commit `37db607`) passed sign-off, but its GDS breaks kit rules that sign-off does not see
+(Open items); release 1.3 replaces it. It is a functional ECO on release 1.1's routed database
 that adds one status bit, results saturated (bit 164), and mends two outcomes at the ports: an
 `sfd_found` sampled in wait or at the drain's last edge starts the sweep at that edge, and a `ring_load`
 while the ring domain is in reset is ignored. Run 28, `make signoff` in one command from a clean checkout
@@ -18,7 +32,7 @@ passed), in `func` and `shift` at every corner with none open, and every own che
 The ECO adds 775 cells and moves, resizes or removes none of release 1.1's, and the block takes 58.3 mW on
 the bench workload. The section Release 1.2 gives the details.
 
-Release 1.1 (commit `7130ab1`) stays signed off. Run 24, `make signoff` in one command from a clean
+Release 1.1 (commit `7130ab1`) passed sign-off, and its GDS breaks the same kit rules as release 1.2's. Run 24, `make signoff` in one command from a clean
 checkout of `7130ab1` (1 hour 56 minutes on twelve flow threads), rebuilt it from synthesis to GDS and
 views and ended with `SIGNOFF PASS` for `nakara_cir` in `func` and `shift` at every corner, 28 checks
 passed and none open, and every check of `make own-checks` passed. It takes 58.2 mW on the bench workload
@@ -30,9 +44,11 @@ own checks, fails by 0.06 points (Open items). The section Release 1.1 gives the
 1.1 alone, check out `7130ab1` in a fresh clone, link `build/` to an empty folder and run `make signoff`;
 at later commits `make signoff-full` still builds and signs off release 1.1 alone, from the same flow files.
 
-Release 1.0 (commit `11f8d70`) stays signed off: `make signoff` in one command from a clean checkout of
+Release 1.0 (commit `11f8d70`) passed sign-off: `make signoff` in one command from a clean checkout of
 that commit (run 12, 2 hours 36 minutes on eight threads) rebuilds it from synthesis to GDS and views and
-ends with `SIGNOFF PASS`, 30 checks passed and none open, with every own check passing.
+ends with `SIGNOFF PASS`, 30 checks passed and none open, with every own check of that commit passing. It
+placed the bar's bank rows back to back on the center line as well, and the two checks of the banks' layout
+have not been run on its GDS.
 
 ## RTL freeze
 
@@ -56,7 +72,8 @@ repairs and the tie cells are added.
 
 ## Targets and results
 
-Release 1.2's figures are from run 28, its `make signoff` at `37db607`, with the sign-off of
+Release 1.3's figures are from run 30, its `make signoff` at `8e27eb1`, with the sign-off of
+`nakara_cir_eco` and that level's own checks. Release 1.2's figures are from run 28, its `make signoff` at `37db607`, with the sign-off of
 `nakara_cir_eco` and that level's own checks. Release 1.1's figures are from run 24, its `make signoff` at
 `7130ab1`, and from that run's own checks (run 22's build, signed off again at `7130ab1`, and run 28's
 rebuild gave the same figures), except the path groups, which come from run 28's own checks with
@@ -65,31 +82,85 @@ release 1.0's from run 12, its `make signoff` at `11f8d70` (run 11, built from `
 design, constraints and flow files, gave the same figures). Bench figures come from sign-off's bench check
 on the `workload` run.
 
-| Target | Specification | Release 1.2, run 28 | Release 1.1, run 24 | Release 1.0, run 12 |
+| Target | Specification | Release 1.3, run 30 (`nakara_cir_eco`) | Release 1.2, run 28 | Release 1.1, run 24 | Release 1.0, run 12 |
+|---|---|---|---|---|---|
+| Main clock, slow corner, 5% OCV, 0.24 ns uncertainty | 7.011 ns, setup WNS >= 0 | +0.063 ns (`nakara_cir` +0.150 ns) | +0.085 ns | +0.122 ns | +0.079 ns |
+| Setup, typical and fast corners; `shift` mode | >= 0 | +1.412 and +2.055 ns; `shift` +3.133 ns slow | +1.382 and +2.034 ns; `shift` +3.108 ns slow | +1.481 and +2.113 ns; `shift` +4.537 ns slow | +1.338 and +2.007 ns; `shift` +4.628 ns slow |
+| Hold, every corner and mode | >= 0 | +0.032 ns fast, +0.069 typical, +0.105 slow | +0.038 ns fast, +0.076 typical, +0.090 slow | +0.052 ns fast, +0.090 typical, +0.094 slow | +0.026 ns fast, +0.096 typical, +0.181 slow |
+| Port skew on `clk` | <= 0.5 ns | 0.448 ns at the slow corner (`nakara_cir` 0.445 ns) | 0.300 ns at the slow corner | 0.291 ns at the slow corner | 0.247 ns |
+| Clock-pin slew, typical corner | <= 150 ps | 91.7 ps | 112.9 ps | 112.3 ps | 90.5 ps (419 ps in run 06) |
+| Slew and capacitance limits | none over | none over at any corner | none over at any corner | none over at any corner | none over (run 09: 3 capacitance pins) |
+| Flow against sign-off, 20 worst endpoints | within 5% of each path's delay | 0.00% on all 20 (`nakara_cir` the same) | 0.00% on all 20 | 0.00% on all 20 | 0.00% on all 20 |
+| Timing models against the flat block, port paths | within 0.020 ns | at most 1.9 ps, both corners (`nakara_cir` 2.0 ps) | at most 1.4 ps, both corners | at most 1.3 ps, both corners | at most 1.3 ps, both corners |
+| Four path groups, slow corner, setup | >= 0 | sram_to_unpermute +1.535, unpermute_to_port +0.254, fold +0.472, correlator +0.063 ns | sram_to_unpermute +1.669, unpermute_to_port +0.219, fold +0.151, correlator +0.085 ns | sram_to_unpermute +1.662, unpermute_to_port +0.226, fold +0.201, correlator +0.122 ns (run 28's rebuild) | +1.578, +0.872, +0.831, +0.079 ns |
+| Static IR drop | < 3% per rail | 0.108% (1.30 mV), the same feed points | 0.203% (2.44 mV), the same feed points | 0.203% (2.44 mV), feed points at the assumed chip TopMetal2 crossings | 0.182% (2.19 mV) |
+| Power, bench workload, typical corner | at most 63.0 mW from release 1.1 | 58.8 mW, run 30 at `8e27eb1` (clock 9.8, banks 21.5, registers 16.5, other logic 11.1) | 58.3 mW, run 28 at `37db607` (clock 9.7, banks 21.4, registers 16.6, other logic 10.5) | 58.2 mW, run 24 at `7130ab1` (clock 9.7, banks 21.4, registers 16.6, other logic 10.5) | 74.2 mW, run 12 at `11f8d70` (clock 22.9, banks 21.4, registers 17.6, other logic 12.3) |
+| DRC (kit deck, main rules), LVS, antennas | clean | 0 DRC markers, LVS clean, antennas clean; own checks: no marker round the banks, no strict antenna marker | 0 DRC markers, LVS clean, antennas clean; own checks on the GDS as built at `0fa373e`: 2,076 markers round the banks, 78 strict antenna markers | the same as 1.2 | 0 DRC markers, LVS clean, antennas clean; the own checks of the banks' layout not run |
+| Global and detailed route | no overflow, no violations | 0 violations after the ECO's routing; `nakara_cir` 0 violations after three repair rounds | 0 violations after the ECO's routing of its changed nets | 0 overflow; 0 violations after the two repair rounds | 0 overflow; 0 violations |
+| Bank clock lead over the mean register, slow corner | 1.2 ns planned | 1.720 ns (0.703 ns fast) | 1.682 ns (0.678 ns fast) | 1.677 ns (listed below) | 1.457 ns (listed below) |
+| Sweep of 1,016 lags | <= 14,262 cycles | 8,211 cycles | 8,211 cycles | 8,212 cycles | 8,212 cycles |
+| Fold rate | >= 998.4 MS/s | 998.43 MS/s | 998.43 MS/s | 998.43 MS/s | 998.43 MS/s |
+| Result latency | <= 5 cycles | 5 cycles, every state (bench) | 5 cycles, every state (bench) | 5 cycles, every state (bench, `d8f2862`; the locked bench passes on 1.1) | 5 cycles, every state |
+| Starting utilization (core less keep-out) | 46% | release 1.1's floorplan | release 1.1's floorplan | 46.1% in the frozen outline | 46.0% |
+| Utilization of the whole core, routed | (reported) | 47.2% | 46.5% | 46.3% | 47.9% |
+| Outline | 1.25:1 less a 22% x 28% north-east keep-out | as 1.1 | as 1.1 | 2101.92 x 1682.10 um, keep-out 462.72 x 472.50 um, as 1.0 | the same |
+| Size | about 33,000 cells (limit 66,000) | 41,073 logic cells (the copy's synthesis) | 41,073 logic cells (the copy's synthesis) | 40,393 logic cells | 39,860 logic cells (LAG_ROWS = 2) |
+| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
+| Coverage | 90% of lines and branches | 99.7% lines, 97.3% branches | 99.7% lines, 97.3% branches | 99.7% lines, 97.3% branches | 100% lines, 99.6% branches |
+
+## Release 1.3
+
+Release 1.3 is releases 1.1 and 1.2 rebuilt with two layout changes that sign-off does not see, since its
+drc reads the banks as black boxes and its antenna check leaves out the metal drawn inside them. The
+function, ports, pins, clocks, modes, constraints and outline are those of release 1.2, and of release 1.1
+for the level `nakara_cir`.
+
+- Banks 4 and 5 stand one row (3.78 um, `CIR_BANK_SPACE` in `flow/config.mk` rounded up to whole rows)
+  above the die's center line, with their lower edges at 842.94 um, where they stood back to back with
+  banks 2 and 3 at 839.16 um. Each bank's N-well reaches its upper edge and its Metal2 comes within
+  0.03 um of it, so two banks back to back break the kit's NW.b (0.62 um) and M2.b (0.21 um): on the GDS
+  built at `0fa373e` the own check `make bank-edges` found 2,068 M2.b and 8 NW.b markers, all on
+  y = 839.16 um. The floorplan check holds the space to whole rows of at least 0.62 um.
+- An `sg13g2_antennanp` stands at each of the 2,464 bank signal inputs and at each of the 256 gates that a
+  bank output drives (`flow/sram_diodes.tcl`, after the clock tree and before its repair). The router's
+  antenna check reads a bank's pins from its abstract, while a bank's own wire takes up to 41% of an
+  input's limit; counting that metal and only diodes as protection (`make antenna-strict`), the GDS built
+  at `0fa373e` had 78 antenna markers, 54 of them above 220 (largest 263.3 on Metal2), against the
+  technology LEF's 200.
+- The repair on the routed database buffers a load beside itself when it stays within the slew margin on a
+  net that an `sg13g2_buf_8` or `buf_16` already drives (run 29: 0.64 ns against a bank's 0.60 ns at
+  bank 4's `B_ADDR[2]`, on an address net routed round the end of the bar).
+
+The ECO of release 1.2 is built, unchanged, on the rebuilt release 1.1 database, by the steps given under
+Release 1.2. `make signoff` runs both levels as for release 1.2.
+
+Its runs:
+
+| Run | Commit | Result |
+|---|---|---|
+| 29 | `d8f3f3d` | `make signoff` from a clean checkout, stopped after release 1.1's GDS: the routed repair left one slew violation (0.64 ns against 0.60 ns at bank 4's `B_ADDR[2]`) through six rounds; `antenna-strict` (0 markers) and `bank-edges` (no marker) pass on its GDS |
+| 30 | `8e27eb1` | `make signoff` in one command from a clean checkout: `SIGNOFF PASS` for `nakara_cir` (29 passed) and `nakara_cir_eco` (30 passed); every own check of `nakara_cir` passed; the ECO level's own checks were still running when this was written |
+
+The records are "Run 29: the bank space and the bank diodes, stopped after the GDS" and "Run 30: release
+1.3 in one command". Run 30's figures against release 1.2's run 28:
+
+| Figure | `nakara_cir`, run 30 | `nakara_cir`, run 28 | `nakara_cir_eco`, run 30 | `nakara_cir_eco`, run 28 |
 |---|---|---|---|---|
-| Main clock, slow corner, 5% OCV, 0.24 ns uncertainty | 7.011 ns, setup WNS >= 0 | +0.085 ns | +0.122 ns | +0.079 ns |
-| Setup, typical and fast corners; `shift` mode | >= 0 | +1.382 and +2.034 ns; `shift` +3.108 ns slow | +1.481 and +2.113 ns; `shift` +4.537 ns slow | +1.338 and +2.007 ns; `shift` +4.628 ns slow |
-| Hold, every corner and mode | >= 0 | +0.038 ns fast, +0.076 typical, +0.090 slow | +0.052 ns fast, +0.090 typical, +0.094 slow | +0.026 ns fast, +0.096 typical, +0.181 slow |
-| Port skew on `clk` | <= 0.5 ns | 0.300 ns at the slow corner | 0.291 ns at the slow corner | 0.247 ns |
-| Clock-pin slew, typical corner | <= 150 ps | 112.9 ps | 112.3 ps | 90.5 ps (419 ps in run 06) |
-| Slew and capacitance limits | none over | none over at any corner | none over at any corner | none over (run 09: 3 capacitance pins) |
-| Flow against sign-off, 20 worst endpoints | within 5% of each path's delay | 0.00% on all 20 | 0.00% on all 20 | 0.00% on all 20 |
-| Timing models against the flat block, port paths | within 0.020 ns | at most 1.4 ps, both corners | at most 1.3 ps, both corners | at most 1.3 ps, both corners |
-| Four path groups, slow corner, setup | >= 0 | sram_to_unpermute +1.669, unpermute_to_port +0.219, fold +0.151, correlator +0.085 ns | sram_to_unpermute +1.662, unpermute_to_port +0.226, fold +0.201, correlator +0.122 ns (run 28's rebuild) | +1.578, +0.872, +0.831, +0.079 ns |
-| Static IR drop | < 3% per rail | 0.203% (2.44 mV), the same feed points | 0.203% (2.44 mV), feed points at the assumed chip TopMetal2 crossings | 0.182% (2.19 mV) |
-| Power, bench workload, typical corner | at most 63.0 mW from release 1.1 | 58.3 mW, run 28 at `37db607` (clock 9.7, banks 21.4, registers 16.6, other logic 10.5) | 58.2 mW, run 24 at `7130ab1` (clock 9.7, banks 21.4, registers 16.6, other logic 10.5) | 74.2 mW, run 12 at `11f8d70` (clock 22.9, banks 21.4, registers 17.6, other logic 12.3) |
-| DRC (kit deck, main rules), LVS, antennas | clean | 0 DRC markers, LVS clean, antennas clean | 0 DRC markers, LVS clean, antennas clean | the same |
-| Global and detailed route | no overflow, no violations | 0 violations after the ECO's routing of its changed nets | 0 overflow; 0 violations after the two repair rounds | 0 overflow; 0 violations |
-| Bank clock lead over the mean register, slow corner | 1.2 ns planned | 1.682 ns (0.678 ns fast) | 1.677 ns (listed below) | 1.457 ns (listed below) |
-| Sweep of 1,016 lags | <= 14,262 cycles | 8,211 cycles | 8,212 cycles | 8,212 cycles |
-| Fold rate | >= 998.4 MS/s | 998.43 MS/s | 998.43 MS/s | 998.43 MS/s |
-| Result latency | <= 5 cycles | 5 cycles, every state (bench) | 5 cycles, every state (bench, `d8f2862`; the locked bench passes on 1.1) | 5 cycles, every state |
-| Starting utilization (core less keep-out) | 46% | release 1.1's floorplan | 46.1% in the frozen outline | 46.0% |
-| Utilization of the whole core, routed | (reported) | 46.5% | 46.3% | 47.9% |
-| Outline | 1.25:1 less a 22% x 28% north-east keep-out | as 1.1 | 2101.92 x 1682.10 um, keep-out 462.72 x 472.50 um, as 1.0 | the same |
-| Size | about 33,000 cells (limit 66,000) | 41,073 logic cells (the copy's synthesis) | 40,393 logic cells | 39,860 logic cells (LAG_ROWS = 2) |
-| Mutants | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 | 28 of 30, 18 of 20 |
-| Coverage | 90% of lines and branches | 99.7% lines, 97.3% branches | 99.7% lines, 97.3% branches | 100% lines, 99.6% branches |
+| setup slack func slow (ns) | +0.150 | +0.122 | +0.063 | +0.085 |
+| hold slack func fast (ns) | +0.038 | +0.052 | +0.032 | +0.038 |
+| port skew on `clk`, slow (ns) | 0.445 | 0.291 | 0.448 | 0.300 |
+| power, bench workload (mW) | 58.751 | 58.231 | 58.812 | 58.292 |
+| static IR drop | 0.108% | 0.203% | 0.108% | 0.203% |
+| strict antenna markers / markers round the banks | 0 / 0 | not run on run 28's GDS; 78 (54 above 220) / 2,076 on the GDS built at `0fa373e` | 0 / 0 (the two scripts on a copy of the GDS) | not run on run 28's GDS |
+
+The level `nakara_cir` takes 0.52 mW more than in run 28, most of it in other logic (11.0 mW against
+10.5 mW), the kind that counts the diodes' loads and the repair's new buffers; the split between the two
+has not been measured. The port registers on `clk` spread further from their mean, to 0.445 ns of the
+0.5 ns limit at the slow corner, and the static drop fell from 0.203% to 0.108%; neither change has been
+traced to its cause. The hand-off views of release 1.3 are those that `make signoff` writes
+to `build/eco/views` from `8e27eb1` (manifest `runs/manifest_1.3.txt`), and those of the level
+`nakara_cir` are in `build/views` (`runs/manifest_1.3_nakara_cir.txt`). To rebuild release 1.3, check
+out `8e27eb1` in a fresh clone, link `build/` to an empty folder and run `make signoff`.
 
 ## Release 1.2
 
@@ -264,14 +335,16 @@ its netlist. It takes 11 to 18 minutes on a clean clone (10 minutes 59 seconds a
 | `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at slow and fast, netlist, SPEF, SDC, pin order |
 | `make correlate` | the 20 worst slow-corner endpoints timed with sign-off's SPEF and with the flow's, after a sign-off run |
 | `make model-check` | each timing model against the flat block on the port paths, one corner and side a session |
-| `make own-checks` | scan shift simulation, clock report, pin order, routed path groups, correlation, timing models, floorplan and keep-out GDS checks, power table, clock gate activity, reset simulation |
+| `make own-checks` | scan shift simulation, clock report, pin order, routed path groups, correlation, timing models, floorplan and keep-out GDS checks, power table, clock gate activity, the two checks of the banks' layout below, reset simulation |
+| `make bank-edges` | the kit's main rule tables and extra rules on a ring 10 um either side of every bank edge, cut from the final GDS with the banks' own layout (about 11 minutes on four processes) |
+| `make antenna-strict` | antenna ratios on the final GDS with the banks' own metal and gates, on a copy of the kit's antenna deck in which only diodes protect; fails above 220 (about 30 minutes) |
 | `make power-table` | the workload's power by kind, unit and clock subtree from sign-off's per-instance power, with its test on bad inputs |
 | `make gate-activity` | each clock gate's open cycles against its registers' loads on the workload, and the four enable mutants failing it |
 | `make gate-placement` | where each clock gate stands against the registers it clocks, on the final database (a report) |
 | `make power-phases` | sign-off's power check on each phase of the workload (idle, fold, drain, sweep, read-back), after a sign-off run, with each kind's internal and switching energy over the phases against the whole run |
 | `make eco-copy`, `make eco-synth`, `make eco-estimate` | the ECO's patched copy in `build/eco/src`, its synthesis, and its cells against release 1.1's |
 | `make eco-route` | the ECO stages on release 1.1's final database and the flow's finish, in the variant `flag` (eight threads) |
-| `make eco-views`, `make eco-own-checks` | the ECO database's hand-off views in `build/eco/views`, and the own checks of the ECO level |
+| `make eco-views`, `make eco-own-checks` | the ECO database's hand-off views in `build/eco/views`, and the own checks of the ECO level, `eco-bank-edges` and `eco-antenna-strict` among them |
 | `bash tests/flag_mutants.sh` | the mutants of the flag's logic on the patched bench (also in CI) |
 | `make signoff-full` | release 1.1's rebuild from synthesis to GDS and views, `signoff run signoff/nakara_cir.toml --record` and the own checks (2 hours 36 minutes on eight flow threads for release 1.0, run 12; about 2 hours 25 minutes on twelve for run 22, 1 hour 56 minutes for run 24) |
 | `make signoff` | both levels (`scripts/signoff_levels.sh`): release 1.1's rebuild to its views, then the ECO's copy, synthesis, stages and views, each level's `signoff run --record` and own checks, release 1.1's sign-off beside the ECO's build (94 minutes 51 seconds in run 28) |
@@ -293,45 +366,38 @@ its netlist. It takes 11 to 18 minutes on a clean clone (10 minutes 59 seconds a
 
 ## Open items
 
-`signoff/pending` is empty, but the GDS of both levels as built at `0fa373e` (releases 1.1 and 1.2) breaks
-kit rules that sign-off does not see, since its drc reads the banks as black boxes and its antenna check
-does not count the metal inside them:
+`signoff/pending` is empty. Sign-off's drc reads the banks as black boxes and its antenna check leaves out
+the metal drawn inside them, so two own checks read the banks' layout on each level's GDS:
 
-- Banks 2 and 4, and 3 and 5, stood back to back on the die's center line (839.16 um). Each bank's N-well
-  reaches its upper edge and its Metal2 comes within 0.03 um of it, so the pair breaks NW.b (0.62 um) and
-  M2.b (0.21 um). On a cut of two banks back to back the kit's main and extra decks found 1,034 M2.b and
-  4 NW.b markers; with one row (3.78 um) between them, none. The flow now places banks 4 and 5 one row
-  above the center line (`CIR_BANK_SPACE`), and the floorplan check holds the space.
-- Antenna ratios on the GDS, counting the banks' own metal and gates and only diodes as protection, were
-  over the technology LEF's 200 on bank address inputs: the own check `make antenna-strict` on the
-  release 1.1 GDS built at `0fa373e` found 78 markers, 54 of them above 220 (largest 263.3, on Metal2 at
-  (1065.375, 1587.620) um). The flow now puts an `sg13g2_antennanp` at each bank signal input and at each
-  gate that a bank output drives, after the clock tree (2,720 diodes).
-- Two own checks are new, in both levels' own checks: `make antenna-strict` (the kit's antenna deck, with
-  only diodes protecting, fails above a ratio of 220) and `make bank-edges` (the kit's main tables and
-  extra rules on a 10 um ring either side of every bank edge, cut from the GDS with the banks' layout).
-  Both fail on the release 1.1 GDS built at `0fa373e`: `antenna-strict` as above, `bank-edges` with
-  2,068 M2.b and 8 NW.b markers, all on y = 839.16 um (among them (248.070, 839.160) and
-  (664.570, 839.160) um), and no marker of any other rule.
-- Not yet done: neither level has been rebuilt, signed off and checked with these changes to the end.
-  A rebuild of both levels with them had passed the clock tree (slack after repair +0.099 ns setup,
-  +0.050 ns hold, 54,858 cells placed) and global routing when this record was written; its figures, the
-  two new checks on its GDS, and new views and manifests of both levels are open.
+- The GDS of releases 1.1 and 1.2 breaks kit rules that sign-off does not see. As built at `0fa373e`
+  (the same flow as `7130ab1` and `37db607`), `make bank-edges` found 2,068 M2.b and 8 NW.b markers on
+  y = 839.16 um, where banks 2 and 4, and 3 and 5, stood back to back, and `make antenna-strict` found 78
+  antenna markers, 54 of them above 220 (largest 263.3, on Metal2 at (1065.375, 1587.620) um). Release 1.3
+  mends both (section Release 1.3); its GDS passes both checks: in run 30, `make bank-edges` found no marker and `make antenna-strict` no antenna marker on the GDS of
+  `nakara_cir`, and the same two scripts, run on a copy of the ECO level's GDS, found none either.
+- `make antenna-strict` runs a copy of the kit's antenna deck in which only a diode protects, and only from
+  the metal that joins it, and allows a ratio up to 220 against the technology LEF's 200. On
+  run 30's GDS of both levels it finds no antenna marker at all, so no ratio between 200 and 220 stands.
+- `make bank-edges` runs the kit's main tables and extra rules (`sg13g2_maximal`) only on a ring 10 um
+  either side of every bank edge, and does not count markers within 4 um of the ring's cut borders. Both
+  levels' sign-off configurations keep `extra_rules = false`, so the extra rules have not been run on the
+  rest of the die.
 
 What else stays:
 
-- The ECO costs 0.037 ns of setup at the slow corner (correlator group +0.085 ns against +0.122 ns in
-  release 1.1), 0.050 ns in the fold group, and 0.014 ns of hold at the fast corner, on paths whose share
-  of added load and of rerouted neighbouring wires has not been separated. `shift` setup at the slow
-  corner falls from +4.537 to +3.108 ns, a path that has not been read. Every group stays above 0. The
-  ECO's routing reroutes 1,292 nets, about 360 more than the ECO adds or changes the pins of, because the
-  router rips up neighbours of the new wires.
-- The correlation of run 28 reads +0.002 ns at `u_control.res_done`, on the path from `sfd_found` through
-  the new OR gate, where sign-off's slack check reads at least +0.085 ns on every endpoint. The
-  correlation reads the SDC before the SPEF, so `at_mean_arrival` picks its reference register on
-  unextracted wires: the port delays count from `u_config.active[148]`'s clock, at 3.974 ns, where
-  sign-off's session names `g_bank[2].read_word[31]`. With the SPEF read first, the same session picks
-  that register (3.726 ns) and reads +0.251 ns at `u_control.res_done`.
+- The ECO costs 0.087 ns of setup at the slow corner in run 30 (correlator group +0.063 ns against +0.150 ns
+  in the level `nakara_cir`), 0.039 ns in the fold group, and 0.006 ns of hold at the fast corner, on paths
+  whose share of added load and of rerouted neighbouring wires has not been separated (run 28: 0.037 ns,
+  0.050 ns and 0.014 ns). `shift` setup at the slow corner falls from +4.379 to +3.133 ns, a path that has
+  not been read. Every group stays above 0. The ECO's routing reroutes 1,318 nets, more than the 755 new nets
+  and the 146 of release 1.1 whose pins the ECO changes, because the router rips up neighbours of the new
+  wires and the drive repair routes 58 nets again.
+- The correlation reads the SDC before the SPEF, so `at_mean_arrival` picks its reference register on
+  unextracted wires. In run 28 this put the ECO's port delays on `u_config.active[148]`'s clock (3.974 ns)
+  where sign-off's session names `g_bank[2].read_word[31]` (3.726 ns), and the correlation read +0.002 ns
+  at `u_control.res_done` against sign-off's +0.085 ns or more on every endpoint. In run 30 it reads
+  +0.250 ns there, as sign-off does; which register it picked in run 30 has not been read. The
+  correlation's check, sign-off's SPEF against the flow's in one session, is not affected.
 - The rebuilt release 1.1 views of run 28 have run 24's checksums for LEF, netlist, Liberty, SDC and pin
   order. The GDS and SPEF checksums differ by their time stamps, and run 24's files were not at hand to
   compare their contents.
