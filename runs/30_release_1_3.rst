@@ -6,8 +6,23 @@ Run 30 is the release run of release 1.3: ``make signoff`` in one command from a
 /var/cache. It rebuilt release 1.1 from synthesis to its views with the bank space and the bank diodes,
 signed it off and ran its own checks, and built the ECO of release 1.2 on that database to its views,
 signed it off and ran its own checks. Both sign-offs ran with ``--record``. The flow ran on twelve threads
-and the ECO stages on eight. It started at 20:09; the sign-off of ``nakara_cir`` passed at 22:20 and that
-of ``nakara_cir_eco`` at 23:34.
+and the ECO stages on eight. It started at 20:09; the sign-off of ``nakara_cir`` passed at 22:20, that
+of ``nakara_cir_eco`` at 23:34, and the run ended at 00:38 (4 hours 29 minutes).
+
+From ``scripts/signoff_levels.sh``::
+
+    signoff: release-1.1 passed
+    signoff: signoff-1.1 passed
+    signoff: own-checks passed
+    signoff: eco-copy passed
+    signoff: eco-synth passed
+    signoff: eco-route passed
+    signoff: eco-views passed
+    signoff: signoff-eco passed
+    signoff: eco-own-checks passed
+    signoff: nakara_cir PASS
+    signoff: nakara_cir_eco PASS
+    signoff: both levels built, signed off and checked
 
 The level ``nakara_cir``
 ------------------------
@@ -190,9 +205,15 @@ Own checks of the ECO level, from ``make eco-own-checks`` in the run::
     check_keepout_gds_test: 1 passed, 0 failed
     power_table: pass, the kinds add up to sign-off's 58.812 mW
     gate_activity: PASS
+    check_bank_edges: cut 988625 shapes around 8 banks, ring 10.0 um each side of every edge
+    check_bank_edges: 82033 markers on the cut's borders not counted
+    check_bank_edges: PASS no marker around the 8 banks, main tables and extra rules
+    antenna_strict: PASS 0 antenna markers, none over 220
+    reset_xcheck: 441 cycles checked, 0 with an unknown control output
+    reset_xcheck: 1 passed, 0 failed
+    own-checks: every check passed
 
-The step was still running, at ``eco-bank-edges``, when this record was written; its two checks of the
-banks' layout are given, from scripts run on a copy of the GDS, under The banks' layout.
+The ECO level's power table is ``runs/power_run30.txt``.
 
 Against the level ``nakara_cir`` of the same run (``runs/30_eco_table.txt``, from ``eco/eco_table.py`` on
 the two levels' sign-off reports and routed path group reports of this run):
@@ -213,7 +234,8 @@ The banks' layout
 
 The same two scripts ran beside the run on copies of both levels' final GDS, ``scripts/antenna_strict.sh``
 on three threads and ``scripts/check_bank_edges.py`` on three processes, so that their figures were at
-hand before the run's own checks reached them. On the GDS of ``nakara_cir`` the strict deck gave
+hand before the run's own checks reached them; the run's own checks of the ECO level then gave the same
+results (above). On the GDS of ``nakara_cir`` the strict deck gave
 ``antenna_strict: PASS 0 antenna markers, none over 220``. On the ECO level's GDS,
 ``build/flow/results/ihp-sg13g2/nakara_cir/flag/6_final.gds``::
 

@@ -321,7 +321,7 @@ clocks.
      - not read
    * - 30 release 1.3 in one command
      - release 1.1 with ``eco/rtl.patch`` at ``8e27eb1``
-     - ``make signoff`` from a clean checkout: SIGNOFF PASS for ``nakara_cir`` (29 passed) and ``nakara_cir_eco`` (30 passed); every own check of ``nakara_cir`` passed; the ECO level's own checks were still running when this was written
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS for ``nakara_cir`` (29 passed) and ``nakara_cir_eco`` (30 passed); every own check of both levels passed
      - +0.063 (sign-off)
      - 0.000 (sign-off)
      - +0.032 fast (sign-off)

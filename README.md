@@ -12,12 +12,11 @@ Release 1.3 (commit `8e27eb1`) is **signed off**. It is release 1.2's function, 
 constraints and outline in a rebuilt layout that keeps the kit's rules at the banks: the bar's upper bank
 row stands one row above the center line, and an antenna diode stands at every bank signal input and at
 every gate that a bank output drives. Run 30, `make signoff` in one command from a clean checkout of
-`8e27eb1` (started at 20:09; both sign-offs had passed by 23:34), rebuilt release 1.1's level `nakara_cir` from synthesis to its views and built the
+`8e27eb1` (4 hours 29 minutes, started at 20:09), rebuilt release 1.1's level `nakara_cir` from synthesis to its views and built the
 ECO of release 1.2 on it, and ended with `SIGNOFF PASS` for both levels, `nakara_cir` (29 passed) and
 `nakara_cir_eco` (30 passed), in `func` and `shift` at every corner with none open. Every own check of
-`nakara_cir` passed, `bank-edges` and `antenna-strict` among them. The ECO level's own checks were still
-running when this was written: those that had ended passed, and its two checks of the banks' layout, run by
-their scripts on a copy of its GDS beside the run, found no marker. The ECO adds 784 cells and moves,
+both levels passed, `bank-edges` and `antenna-strict` among them: no kit rule marker round the banks and no
+antenna marker on the strict deck, on either level's GDS. The ECO adds 784 cells and moves,
 resizes or removes none of the level `nakara_cir`'s.
 The block takes 58.8 mW on the bench workload. The section Release 1.3 gives the details.
 
@@ -139,7 +138,7 @@ Its runs:
 | Run | Commit | Result |
 |---|---|---|
 | 29 | `d8f3f3d` | `make signoff` from a clean checkout, stopped after release 1.1's GDS: the routed repair left one slew violation (0.64 ns against 0.60 ns at bank 4's `B_ADDR[2]`) through six rounds; `antenna-strict` (0 markers) and `bank-edges` (no marker) pass on its GDS |
-| 30 | `8e27eb1` | `make signoff` in one command from a clean checkout: `SIGNOFF PASS` for `nakara_cir` (29 passed) and `nakara_cir_eco` (30 passed); every own check of `nakara_cir` passed; the ECO level's own checks were still running when this was written |
+| 30 | `8e27eb1` | `make signoff` in one command from a clean checkout: `SIGNOFF PASS` for `nakara_cir` (29 passed) and `nakara_cir_eco` (30 passed); every own check of both levels passed |
 
 The records are "Run 29: the bank space and the bank diodes, stopped after the GDS" and "Run 30: release
 1.3 in one command". Run 30's figures against release 1.2's run 28:
@@ -151,7 +150,7 @@ The records are "Run 29: the bank space and the bank diodes, stopped after the G
 | port skew on `clk`, slow (ns) | 0.445 | 0.291 | 0.448 | 0.300 |
 | power, bench workload (mW) | 58.751 | 58.231 | 58.812 | 58.292 |
 | static IR drop | 0.108% | 0.203% | 0.108% | 0.203% |
-| strict antenna markers / markers round the banks | 0 / 0 | not run on run 28's GDS; 78 (54 above 220) / 2,076 on the GDS built at `0fa373e` | 0 / 0 (the two scripts on a copy of the GDS) | not run on run 28's GDS |
+| strict antenna markers / markers round the banks | 0 / 0 | not run on run 28's GDS; 78 (54 above 220) / 2,076 on the GDS built at `0fa373e` | 0 / 0 | not run on run 28's GDS |
 
 The level `nakara_cir` takes 0.52 mW more than in run 28, most of it in other logic (11.0 mW against
 10.5 mW), the kind that counts the diodes' loads and the repair's new buffers; the split between the two
@@ -347,7 +346,7 @@ its netlist. It takes 11 to 18 minutes on a clean clone (10 minutes 59 seconds a
 | `make eco-views`, `make eco-own-checks` | the ECO database's hand-off views in `build/eco/views`, and the own checks of the ECO level, `eco-bank-edges` and `eco-antenna-strict` among them |
 | `bash tests/flag_mutants.sh` | the mutants of the flag's logic on the patched bench (also in CI) |
 | `make signoff-full` | release 1.1's rebuild from synthesis to GDS and views, `signoff run signoff/nakara_cir.toml --record` and the own checks (2 hours 36 minutes on eight flow threads for release 1.0, run 12; about 2 hours 25 minutes on twelve for run 22, 1 hour 56 minutes for run 24) |
-| `make signoff` | both levels (`scripts/signoff_levels.sh`): release 1.1's rebuild to its views, then the ECO's copy, synthesis, stages and views, each level's `signoff run --record` and own checks, release 1.1's sign-off beside the ECO's build (94 minutes 51 seconds in run 28) |
+| `make signoff` | both levels (`scripts/signoff_levels.sh`): release 1.1's rebuild to its views, then the ECO's copy, synthesis, stages and views, each level's `signoff run --record` and own checks, release 1.1's sign-off beside the ECO's build (94 minutes 51 seconds in run 28; 4 hours 29 minutes in run 30, whose routed repair took three rounds and whose own checks of the banks' layout run on two threads) |
 
 ## Layout of the repository
 
@@ -373,8 +372,8 @@ the metal drawn inside them, so two own checks read the banks' layout on each le
   (the same flow as `7130ab1` and `37db607`), `make bank-edges` found 2,068 M2.b and 8 NW.b markers on
   y = 839.16 um, where banks 2 and 4, and 3 and 5, stood back to back, and `make antenna-strict` found 78
   antenna markers, 54 of them above 220 (largest 263.3, on Metal2 at (1065.375, 1587.620) um). Release 1.3
-  mends both (section Release 1.3); its GDS passes both checks: in run 30, `make bank-edges` found no marker and `make antenna-strict` no antenna marker on the GDS of
-  `nakara_cir`, and the same two scripts, run on a copy of the ECO level's GDS, found none either.
+  mends both (section Release 1.3); its GDS passes both checks: in run 30, `make bank-edges` and `make eco-bank-edges` found no marker, and `make antenna-strict` and
+  `make eco-antenna-strict` no antenna marker.
 - `make antenna-strict` runs a copy of the kit's antenna deck in which only a diode protects, and only from
   the metal that joins it, and allows a ratio up to 220 against the technology LEF's 200. On
   run 30's GDS of both levels it finds no antenna marker at all, so no ratio between 200 and 220 stands.
